@@ -49,7 +49,7 @@ The power and IR run is not yet run.
      - A leading time can lie one or two slices after the slice that decided it (W = 2 with a pair at bin 8s, or
        W = 16 with a pair at bin 8s+5), and the latency from the reported slice then varies from 10 to 12 cycles.
      - serious
-     - Each word is held by its offset, 0 to 2 cycles, and leaves at K+9 after its own slice. Crossings that meet in
+     - Each word is held by its offset, 0 to 2 cycles, and leaves at K+10 after its own slice. Crossings that meet in
        one slice send the earliest leading time and count the others.
      - clusters
      - passes
@@ -126,10 +126,10 @@ The power and IR run is not yet run.
      - Counted from the real last hit, a slice with no skew gives K+11 (21 at 96 bins) and a late slice 12. The
        latency is then neither constant nor sure to stay within 19 cycles.
      - serious
-     - Latency is counted from the reported slice's zero-skew edge and is constant at K+9, 17 at 80 bins and 19 at
-       96, which caps the depth at 96.
+     - Latency is counted from the reported slice's zero-skew edge and is constant at K+10 with the transport
+       stage across the macro field, 18 at 80 bins, which caps the depth at 88 (96 without the stage).
      - skew, and the latency figures of workload
-     - passes, latency 17 to 17
+     - passes, latency 18 to 18
    * - B2
      - clk_sys insertion at ss from a south-edge root is 3.7 to 4.1 ns (controller 1.4 ns, 2.9 mm of tree at 0.63 to
        0.78 ns/mm, leaf level) against 3.5 ns.

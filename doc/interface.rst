@@ -208,12 +208,12 @@ Trigger port
 ``trig_valid`` is high for exactly one clk_sys cycle per word. ``trig_word`` holds its last value while
 ``trig_valid`` is low, and the receiver takes it only with ``trig_valid``. The word format is given in the
 specification, section Data formats. With the coarse time u of the leading time in
-``trig_word[31:15]``, the word is registered at time ``u + D + K + 9``, which is ``u + D + 17`` at 80 bins, for all
+``trig_word[31:15]``, the word is registered at time ``u + D + K + 10``, which is ``u + D + 18`` at 80 bins, for all
 words. At most one word is sent per coarse time. Words of consecutive coarse times can come on consecutive cycles,
 but no two words share a cycle.
 
 As an example, with D = 0, a crossing decided in slice 936 with its leading time at fine bin 3 of that slice and a
-window sum of 9 gives ``trig_word = 0x01D43090`` (offset 0, no flags), registered at time 953.
+window sum of 9 gives ``trig_word = 0x01D43090`` (offset 0, no flags), registered at time 954.
 
 ``trig_accept`` is sampled at every clk_sys edge, and each edge at which it is high is one accept registered at time
 a. There is no handshake. The event number counts every accept registered while clk_sys is out of reset, pushed

@@ -167,8 +167,8 @@ edge is admitted for d from 0 to K-1.
 
 The requirements plan 64 bins and accept 48 to 96. With the window sums held on the ring, 64 bins give K = 6, which
 does not cover the eight cycles of column skew (delays 0 to 7) that the requirements call for. 80 bins give K = 8
-and are the chosen depth (``HIST_BINS = 80``). The latency K+9 must not exceed 19 cycles, which caps the depth at
-96.
+and are the chosen depth (``HIST_BINS = 80``). The latency K+10 (with the transport stage below) must not exceed 19
+cycles, which caps the depth at 88 with it and at 96 without it.
 
 .. list-table:: Depth, skew allowance and latency
    :header-rows: 1
@@ -284,14 +284,17 @@ cycles less from that hit.
    * - K+8
      - earliest crossing per leading-time slice u in t, t+1, t+2, word formed and held 0, 1 or 2 cycles by u - t
    * - K+9
+     - transport register in the middle write channel, halfway across the macro field
+   * - K+10
      - east output register ``trig_word`` and ``trig_valid`` for words whose leading time is in slice t
 
-Each word therefore leaves at edge K+9 counted from the zero-skew edge of its own leading-time slice u. With the
-word registered at time ``n_out``, the latency is ``(n_out - u - D) mod 2^17``, which is 17 at 80 bins for all
+Each word therefore leaves at edge K+10 counted from the zero-skew edge of its own leading-time slice u. With the
+word registered at time ``n_out``, the latency is ``(n_out - u - D) mod 2^17``, which is 18 at 80 bins for all
 words. ``trig_valid`` is high for exactly one cycle per word, and words of consecutive slices can leave on
 consecutive cycles. ``trig_word`` holds its last value while ``trig_valid`` is low. The datapath registers have no
-reset. At 80 bins two of the 19 allowed cycles are spare and can take a transport stage across the macro field if
-placement needs one. At 96 bins none would be spare.
+reset. At 80 bins two of the 19 allowed cycles were spare. Placement showed that the path from the output stage to
+the east register cannot cross the macro field in one cycle (run r06: -5.4 ns at the slow corner on placement
+estimates), so one spare cycle holds the transport register, and one cycle is still spare.
 
 Rings and write pointers
 ========================
@@ -900,8 +903,8 @@ Sizes and margins
      - 43% (read channels)
      -
    * - trigger latency at 80 bins
-     - 17 cycles
-     - 2 of 19 spare
+     - 18 cycles, with the transport stage
+     - 1 of 19 spare
    * - clk_sys insertion at ss
      - 3.2 ns budget
      - 0.3 ns of 3.5

@@ -18,7 +18,12 @@ foreach file $::env(RTL_FILES) {
 hierarchy -check -top ctu -chparam HIST_BINS $::env(HIST_BINS)
 
 # generic synthesis, flat with the hierarchy kept in the names
+# The window width registers of each slice are copies of one another by design (one set for each
+# slice, so that no register drives the whole ring). They are kept so that opt_merge does not join them.
 scratchpad -set flatten.separator /
+yosys proc
+setattr -set keep 1 *ctu_window*/w:*width_hot* *ctu_window*/w:*width_least* %u %ci1 *ctu_window*/t:\$dff %i
+select -assert-count 20 *ctu_window*/w:*width_hot* *ctu_window*/w:*width_least* %u %ci1 *ctu_window*/t:\$dff %i
 synth -top ctu -flatten -run :fine
 select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr
 synth -top ctu -noabc -run fine:check

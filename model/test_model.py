@@ -90,7 +90,7 @@ class Trigger(unittest.TestCase):
         model = run(case, 300)
         self.assertEqual([(decode(w)["coarse"], decode(w)["fine"]) for _, w in model.words],
                          [(COARSE_MOD - 2, 2), (COARSE_MOD - 1, 5), (0, 3), (1, 6)])
-        self.assertEqual([e - case.last_sync for e, _ in model.words], [198 + 17, 199 + 17, 200 + 17, 201 + 17])
+        self.assertEqual([e - case.last_sync for e, _ in model.words], [198 + 18, 199 + 18, 200 + 18, 201 + 18])
 
     def test_next_turn_keeps_its_own_slice(self):
         case = new_case(threshold=3, width=2)
@@ -140,8 +140,8 @@ class Formats(unittest.TestCase):
             case.hit(case.zero_edge(936), column, hit_word(column, 936, 3, 10))
         case.hit(case.zero_edge(936) + 1, 0, hit_word(0, 936, 3, 10))
         model = run(case, 1000)
-        self.assertEqual(model.words, [(case.zero_edge(953 - 17) + 17, 0x01D43090)])
-        self.assertEqual(model.words[0][0] - case.last_sync, 953)
+        self.assertEqual(model.words, [(case.zero_edge(936) + 18, 0x01D43090)])
+        self.assertEqual(model.words[0][0] - case.last_sync, 954)
 
 
 class Bank(unittest.TestCase):

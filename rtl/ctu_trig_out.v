@@ -77,19 +77,36 @@ module ctu_trig_out (
       word = {cand_time, cand_fine[2:0], cand_sum[7:0], 1'b0, total > 4'd1, 2'd0};
   end
 
+  // transport stage in the middle write channel
+  // The word crosses the macro field to the east edge in two halves, through this
+  // register, which takes one of the two spare latency cycles at 80 bins.
+  reg [31:0] transport_word;
+  reg        transport_valid;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      transport_word <= 32'd0;
+      transport_valid <= 1'b0;
+      inc_collided <= 4'd0;
+      inc_trigger <= 1'b0;
+    end else begin
+      if (send)
+        transport_word <= word;
+      transport_valid <= send;
+      inc_collided <= send ? total - 4'd1 : 4'd0;
+      inc_trigger <= send;
+    end
+  end
+
   // east output register
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trig_word <= 32'd0;
       trig_valid <= 1'b0;
-      inc_collided <= 4'd0;
-      inc_trigger <= 1'b0;
     end else begin
-      if (send)
-        trig_word <= word;
-      trig_valid <= send;
-      inc_collided <= send ? total - 4'd1 : 4'd0;
-      inc_trigger <= send;
+      if (transport_valid)
+        trig_word <= transport_word;
+      trig_valid <= transport_valid;
     end
   end
 

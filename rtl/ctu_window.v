@@ -12,11 +12,11 @@ module ctu_window #(
 );
 
   // width selects are registered to keep decoding out of the window adders, so a
-  // new width reaches the window sums one cycle after it is loaded
+  // new width reaches the window sums one cycle after it is loaded. Each slice has
+  // its own copy of the registers, so that no register drives the adders of the
+  // whole ring (the flow keeps synthesis from merging the copies).
   wire [16:1] width_is;
   wire [16:1] width_from;
-  reg  [16:1] width_hot;
-  reg  [16:1] width_least;
 
   genvar w, s, f;
   generate
@@ -25,11 +25,6 @@ module ctu_window #(
       assign width_from[w] = cfg_width >= w;
     end
   endgenerate
-
-  always @(posedge clk) begin
-    width_hot <= width_is;
-    width_least <= width_from;
-  end
 
   // a bin is occupied when its running count steps up
   wire [HIST_BINS-1:0] rise;
@@ -52,6 +47,13 @@ module ctu_window #(
       wire [63:0]  sums;
       reg  [63:0]  held;
       wire         gclk;
+      reg  [16:1]  width_hot;
+      reg  [16:1]  width_least;
+
+      always @(posedge clk) begin
+        width_hot <= width_is;
+        width_least <= width_from;
+      end
 
       for (f = 0; f < 8; f = f + 1) begin : g_bin
         ctu_window_sum #(

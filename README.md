@@ -4,7 +4,7 @@ Matadi-CTU is the coarse timing unit of a Cherenkov time-of-propagation readout 
 one flat block (`ctu`). It takes up to eight hits per 75 MHz clk_sys cycle from the waveform-digitizer columns on
 its west edge, keeps the last 512 hits of each column in an SRAM ring (eight `sky130_sram_2kbyte_1rw1r_32x512_8`
 macros), histograms them in 80 bins of one eighth cycle, finds the leading time of each photon cluster and sends a
-trigger word east 17 cycles after its time slice. On a trigger accept it reads the matching hits back out of the
+trigger word east 18 cycles after its time slice. On a trigger accept it reads the matching hits back out of the
 rings on the 62.5 MHz link clock. An AHB-Lite slave on the north edge holds the configuration.
 
 ![placed design](runs/r02_place.png)
