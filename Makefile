@@ -25,9 +25,9 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: ci scan-shift all ci-flow kit synth floorplan global_place place place-image cts_trial groute check-floorplan check-floorplan-negative clean
+.PHONY: ci scan-shift all ci-flow kit synth floorplan global_place place place-image cts_trial check-floorplan check-floorplan-negative clean
 
-all: groute place-image
+all: views place-image
 
 ci-flow: place check-floorplan
 
@@ -67,13 +67,10 @@ global_place: floorplan
 	$(call stage,global_place,$(RESULTS)/2_floorplan.odb flow/setup.tcl flow/rc.tcl flow/global_place.tcl $(SDC),$(RESULTS)/3_1_global_place.odb,$(OPENROAD) flow/global_place.tcl)
 
 place: global_place
-	$(call stage,place,$(RESULTS)/3_1_global_place.odb flow/setup.tcl flow/rc.tcl flow/scan_stitch.tcl flow/place.tcl $(SDC),$(RESULTS)/3_place.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,place,$(RESULTS)/3_1_global_place.odb flow/setup.tcl flow/rc.tcl flow/scan_stitch.tcl flow/repeaters.tcl flow/place.tcl $(SDC),$(RESULTS)/3_place.odb,$(OPENROAD) flow/place.tcl)
 
 cts_trial: place
 	$(call stage,cts_trial,$(RESULTS)/3_place.odb flow/setup.tcl flow/rc.tcl flow/cts_trial.tcl $(SDC),$(RESULTS)/4_cts_trial.odb,$(OPENROAD) flow/cts_trial.tcl)
-
-groute: cts_trial
-	$(call stage,groute,$(RESULTS)/4_cts_trial.odb flow/setup.tcl flow/rc.tcl flow/groute.tcl $(SDC),$(RESULTS)/5_groute.odb,$(OPENROAD) flow/groute.tcl)
 
 place-image: place
 	$(OPENROAD) flow/place_image.tcl > $(RESULTS)/logs/place_image.log 2>&1

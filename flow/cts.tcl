@@ -1,21 +1,9 @@
-set_thread_count $::env(THREADS)
-set results $::env(RESULTS)
-
-# slow and fast corners, the rings by their typical view in both
-define_corners ss_100C_1v60 ff_n40C_1v95
-read_liberty -corner ss_100C_1v60 $::env(SC_LIB)
-read_liberty -corner ss_100C_1v60 $::env(SRAM_LIB)
-read_liberty -corner ff_n40C_1v95 $::env(SC_LIB_FAST)
-read_liberty -corner ff_n40C_1v95 $::env(SRAM_LIB)
-read_db $results/3_place.odb
-source flow/rc.tcl
-read_sdc $::env(SDC)
+source flow/corners.tcl
+open_database $results/3_place.odb 0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set feed_buffer sky130_fd_sc_hd__clkbuf_16
 
 proc center {inst} {
@@ -73,7 +61,7 @@ proc repeat_to {target from to first name} {
     set x [expr {round([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}]
     set y [expr {round([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]
     insert_buffer -net [get_nets [[$target getNet] getName]] -load_pins [sta_pins [list $target]] \
-      -buffer_cell $feed_buffer -location [microns [list $x $y]] -buffer_name $name -net_name $name
+      -buffer_cell $feed_buffer -location [microns [list $x $y]] -buffer_name $name -net_name ${name}_net
     set target [[driver [$target getNet]] findITerm A]
   }
   return $target
@@ -109,7 +97,7 @@ proc buffer_feed {port} {
   set pin_point [list $pin_x $pin_y]
   set loads [clock_inputs [$bterm getNet]]
   insert_buffer -net [get_nets $port] -buffer_cell $feed_buffer -location [microns $pin_point] \
-    -buffer_name ${port}_feed -net_name ${port}_feed
+    -buffer_name ${port}_feed -net_name ${port}_feed_net
 
   set registers {}
   set groups {}
@@ -142,7 +130,7 @@ proc buffer_feed {port} {
       set first 0
       insert_buffer -net [get_nets [[$target getNet] getName]] -load_pins [sta_pins $members] \
         -buffer_cell $feed_buffer -location [microns $point] -buffer_name ${port}_feed_group \
-        -net_name ${port}_feed_group
+        -net_name ${port}_feed_group_net
       set target [[driver [$target getNet]] findITerm A]
     }
     repeat_to $target $pin_point $point $first ${port}_feed_repeat
@@ -174,7 +162,7 @@ foreach inst $controller_cells {
 # domain trees of clk_sys and clk_ro
 # The tree builder grows one H-tree over the west band and the east strip from the centre of the die,
 # which doubles back and hangs east leaves on west branches. Each region gets its own tree instead,
-# split into quarters at the sink medians down to leaves of 20 sinks. The field is split down the
+# split into quarters at the sink medians down to leaves of at most 48 sinks. The field is split down the
 # middle of the vertical channel.
 set field_left {}
 set field_right {}
@@ -185,7 +173,10 @@ foreach inst [$block getInsts] {
   }
 }
 set boundary [expr {([tcl::mathfunc::min {*}$field_right] + [tcl::mathfunc::max {*}$field_left]) / 2}]
-set leaf_size 20
+# Leaves of 48 sinks take one quarter level less than leaves of 20 on both regions (a west region of
+# about 2,800 sinks ends at parts of 44 instead of 11), one clkbuf_16 stage less of insertion.
+# A clkbuf_16 drives 48 clock pins and their local wire well inside the slew limit.
+set leaf_size 48
 
 proc centroid {iterms} {
   set sum_x 0.0
@@ -243,7 +234,7 @@ proc build_tree {net loads name} {
   global leaf_size feed_buffer
   if {[llength $loads] <= $leaf_size} {
     insert_buffer -net [get_nets [$net getName]] -load_pins [sta_pins $loads] -buffer_cell $feed_buffer \
-      -location [microns [centroid $loads]] -buffer_name ${name}_leaf -net_name ${name}_leaf
+      -location [microns [centroid $loads]] -buffer_name ${name}_leaf -net_name ${name}_leaf_net
     return [list [[driver [[lindex $loads 0] getNet]] findITerm A]]
   }
   set point [microns [centroid $loads]]
@@ -251,7 +242,7 @@ proc build_tree {net loads name} {
   foreach part [quarters $loads] {
     set below [build_tree $net $part $name]
     insert_buffer -net [get_nets [$net getName]] -load_pins [sta_pins $below] -buffer_cell $feed_buffer \
-      -location $point -buffer_name $name -net_name $name
+      -location $point -buffer_name $name -net_name ${name}_net
     lappend inputs [[driver [[lindex $below 0] getNet]] findITerm A]
   }
   return $inputs
@@ -265,7 +256,7 @@ proc region_tree {net loads mux_point name} {
     set below [build_tree $net $part $name]
     set part_point [centroid $part]
     insert_buffer -net [get_nets [$net getName]] -load_pins [sta_pins $below] -buffer_cell $feed_buffer \
-      -location [microns $mux_point] -buffer_name ${name}_root -net_name ${name}_root
+      -location [microns $mux_point] -buffer_name ${name}_root -net_name ${name}_root_net
     set top [[driver [[lindex $below 0] getNet]] findITerm A]
     set hops [expr {int(ceil([distance $mux_point $part_point] / (1500.0 * $::dbu)))}]
     if {$hops > 1} {
@@ -443,11 +434,4 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
 report_clock_skew -digits 3 > $results/reports/cts_skew.txt
-report_tns -digits 3 > $results/reports/cts_timing.txt
-report_worst_slack -max -digits 3 >> $results/reports/cts_timing.txt
-report_checks -path_delay max -scenes ss_100C_1v60 -format slack_only -digits 3 >> $results/reports/cts_timing.txt
-report_checks -path_delay min -scenes ss_100C_1v60 -format slack_only -digits 3 >> $results/reports/cts_timing.txt
-report_checks -path_delay min -scenes ff_n40C_1v95 -format slack_only -digits 3 >> $results/reports/cts_timing.txt
-report_checks -path_delay max -group_path_count 5 -digits 3 > $results/reports/cts_setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $results/reports/cts_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/reports/cts_electrical.txt
+report_stage_timing cts

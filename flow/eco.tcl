@@ -1,22 +1,9 @@
-set_thread_count $::env(THREADS)
-set results $::env(RESULTS)
-
-define_corners ss_100C_1v60 ff_n40C_1v95
-read_liberty -corner ss_100C_1v60 $::env(SC_LIB)
-read_liberty -corner ss_100C_1v60 $::env(SRAM_LIB)
-read_liberty -corner ff_n40C_1v95 $::env(SC_LIB_FAST)
-read_liberty -corner ff_n40C_1v95 $::env(SRAM_LIB)
-read_db $results/6_final.odb
-source flow/rc.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source flow/corners.tcl
+open_database $results/6_final.odb 1
 read_spef -corner ss_100C_1v60 $::env(ECO_SPEF_SLOW)
 read_spef -corner ff_n40C_1v95 $::env(ECO_SPEF_FAST)
 
 set block [ord::get_db_block]
-set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set report [open $results/reports/eco.txt w]
 
 set setup_before [sta::worst_slack_cmd max]

@@ -1,16 +1,5 @@
-set_thread_count $::env(THREADS)
-set results $::env(RESULTS)
-
-define_corners ss_100C_1v60 ff_n40C_1v95
-read_liberty -corner ss_100C_1v60 $::env(SC_LIB)
-read_liberty -corner ss_100C_1v60 $::env(SRAM_LIB)
-read_liberty -corner ff_n40C_1v95 $::env(SC_LIB_FAST)
-read_liberty -corner ff_n40C_1v95 $::env(SRAM_LIB)
-read_db $results/5_route.odb
-source flow/rc.tcl
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source flow/corners.tcl
+open_database $results/5_route.odb 1
 
 set block [ord::get_db_block]
 
@@ -58,10 +47,4 @@ extract_parasitics -ext_model_file $::env(RCX_RULES_MAX)
 write_spef $results/6_final_max.spef
 read_spef -corner ss_100C_1v60 $results/6_final_max.spef
 read_spef -corner ff_n40C_1v95 $results/6_final_max.spef
-report_tns -digits 3 > $results/reports/${stage_out}_timing.txt
-report_worst_slack -max -digits 3 >> $results/reports/${stage_out}_timing.txt
-report_checks -path_delay max -scenes ss_100C_1v60 -format slack_only -digits 3 >> $results/reports/${stage_out}_timing.txt
-report_checks -path_delay min -scenes ss_100C_1v60 -format slack_only -digits 3 >> $results/reports/${stage_out}_timing.txt
-report_checks -path_delay min -scenes ff_n40C_1v95 -format slack_only -digits 3 >> $results/reports/${stage_out}_timing.txt
-report_checks -path_delay max -group_path_count 5 -digits 3 > $results/reports/${stage_out}_setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $results/reports/${stage_out}_hold_paths.txt
+report_stage_timing final

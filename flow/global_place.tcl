@@ -18,8 +18,19 @@ set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # global placement
-# timing-driven mode is left off: its first buffering pass on the spread-out starting placement made no
-# progress in 11 minutes, while the same repair after a plain placement takes a few minutes
-global_placement -density 0.55 -pad_left 1 -pad_right 1
+# Routability-driven at a target density of 0.40. A plain placement at 0.55 packed the trigger datapath
+# into the middle of the west band and the global route overflowed there by about 60,000 (runs r04, r05).
+# Judged by one global route of the legalized placement with five repair iterations (run r06): plain
+# placement at 0.35 left 16,028 overflow and at 0.28 left 5,991; routability-driven at 0.47 left 290
+# and at 0.40 left 26. The router's layer adjustments are set for the placer's congestion estimate as
+# the global-route stage sets them.
+# Timing-driven mode is left off: its first buffering pass on the spread-out starting placement made no
+# progress in 11 minutes, while the same repair after a plain placement takes a few minutes.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+global_placement -density 0.40 -routability_driven -pad_left 1 -pad_right 1
 
 write_db $results/3_1_global_place.odb

@@ -1,15 +1,34 @@
-include = "signoff/ctu.limits.toml"
+include = ["signoff/ctu.limits.toml", "signoff/ctu.power.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/ctu/1_synth.v"
-odb = "build/ctu/6_final.odb"
-gds = "build/ctu/6_final.gds"
+odb = "build/ctu/7_eco.odb"
+gds = "build/ctu/7_eco.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+# the run-time copy of the kit's LEF with a gate area on every input (Makefile, target kit), so that
+# the antenna check protects the macro pins as the flow's repair did
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["trig_word[3]"]
+reason = "bit 3 of the trigger word would flag a saturated window sum; no window can reach 256 hits at 80 bins, so the specification reserves it at 0 (section Data formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the register bank takes a transfer when htrans[1] is high (NONSEQ or SEQ) and treats IDLE and BUSY alike, as the interface specification states for the AHB-Lite slave, so the low bit is not read"
+
+# the committed feed points of the power grid equal the ones the floorplan stage writes
+[[rebuilt]]
+committed = "signoff/ctu.power.toml"
+built = "build/ctu/ctu.power.toml"
 
 # modes
 [[mode]]

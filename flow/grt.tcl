@@ -1,0 +1,125 @@
+source flow/corners.tcl
+open_database $results/4_cts.odb 1
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# global route on met1 to met4
+# Capacity is reduced most on met1, which carries the rails and most cell pins. The placer saw the same
+# adjustments in its routability mode (flow/global_place.tcl).
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+proc overflow_of {file} {
+  set overflow 0
+  if {[file exists $file]} {
+    set handle [open $file r]
+    while {[gets $handle line] >= 0} {
+      if {[regexp {overflow:\s*(\d+)} $line -> tiles]} { incr overflow $tiles }
+    }
+    close $handle
+  }
+  return $overflow
+}
+
+set congestion $results/reports/grt_congestion.rpt
+file delete $congestion
+tee -variable route_messages [list global_route -congestion_iterations 30 \
+  -congestion_report_file $congestion -allow_congestion -verbose]
+
+# overflow in the middle write channel, between rows 1 and 2 of the macro field (design review, row B3)
+set sram_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+set field_lx {}
+set field_ux {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $sram_master || ![regexp {g_ring\\?\[(\d+)\\?\]} [$inst getName] -> column]} continue
+  set box [$inst getBBox]
+  lappend field_lx [$box xMin]
+  lappend field_ux [$box xMax]
+  if {$column / 2 == 1} { set channel_ly [$box yMax] }
+  if {$column / 2 == 2} { set channel_uy [$box yMin] }
+}
+set channel_lx [tcl::mathfunc::min {*}$field_lx]
+set channel_ux [tcl::mathfunc::max {*}$field_ux]
+
+# the report gives each congested tile with its direction, so the middle channel's horizontal
+# overflow is that of met1 and met3 and its vertical overflow that of met2 and met4
+array set channel_overflow {Horizontal 0 Vertical 0}
+array set channel_tiles {Horizontal 0 Vertical 0}
+if {[file exists $congestion]} {
+  set handle [open $congestion r]
+  set direction ""
+  set overflow 0
+  while {[gets $handle line] >= 0} {
+    regexp {violation type: (\w+) congestion} $line -> direction
+    regexp {overflow:\s*(\d+)} $line -> overflow
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\) - \(\s*([-\d.]+),\s*([-\d.]+)\)} $line -> lx ly ux uy]} {
+      set x [expr {($lx + $ux) / 2.0 * $dbu}]
+      set y [expr {($ly + $uy) / 2.0 * $dbu}]
+      if {$x > $channel_lx && $x < $channel_ux && $y > $channel_ly && $y < $channel_uy && [info exists channel_overflow($direction)]} {
+        incr channel_overflow($direction) $overflow
+        incr channel_tiles($direction)
+      }
+    }
+  }
+  close $handle
+}
+
+set report [open $results/reports/grt.txt w]
+foreach line [split $route_messages "\n"] {
+  if {[regexp {^(met\d|Total)\s} $line] || [regexp {[Oo]verflow} $line]} {
+    puts $report $line
+  }
+}
+puts $report [format "middle write channel %.1f to %.1f um, x %.1f to %.1f um" \
+  [expr {$channel_ly / double($dbu)}] [expr {$channel_uy / double($dbu)}] \
+  [expr {$channel_lx / double($dbu)}] [expr {$channel_ux / double($dbu)}]]
+foreach {direction layers} {Horizontal "met1 and met3" Vertical "met2 and met4"} {
+  puts $report [format "middle write channel %s overflow %d in %d tiles" $layers \
+    $channel_overflow($direction) $channel_tiles($direction)]
+}
+
+# Detailed routing never starts on an overflowed global route. The database is kept for the
+# congestion map.
+set overflow [overflow_of $congestion]
+puts "global route overflow: $overflow"
+if {$overflow > 0} {
+  write_db $results/5_1_grt_overflow.odb
+  error "global route left an overflow of $overflow, see $congestion"
+}
+
+# repair with global-route parasitics, the changed nets routed again incrementally
+estimate_parasitics -global_routing
+report_tns -digits 3 > $results/reports/grt_timing_before_repair.txt
+report_worst_slack -max -digits 3 >> $results/reports/grt_timing_before_repair.txt
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+source flow/repeaters.tcl
+replace_repeater_chains
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 40
+repair_timing -hold -hold_margin 0.10 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+set repair_congestion $results/reports/grt_congestion_repair.rpt
+file delete $repair_congestion
+global_route -end_incremental -congestion_report_file $repair_congestion
+set overflow [overflow_of $repair_congestion]
+puts "global route overflow after repair: $overflow"
+if {$overflow > 0} {
+  write_db $results/5_1_grt_overflow.odb
+  error "global route after repair left an overflow of $overflow, see $repair_congestion"
+}
+
+# antenna repair on the global route
+# The ring LEF copy gives every macro input a gate area, so nets into the macros are protected too.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage_timing grt
+
+write_db $results/5_1_grt.odb
