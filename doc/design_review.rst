@@ -137,16 +137,17 @@ The power and IR run is not yet run.
      - Budget of 1.0 + 1.7 + 0.5 = 3.2 ns at ss, one gate and one mux, controller at the centroid of the sinks,
        trunk on met3 and met4 at double width and spacing, measured at every corner.
      - clock tree trial record in runs/
-     - fails narrowly in run r05: clk_sys insertion 3.53 ns and skew 0.63 ns at ss on estimated wires (6.81 and
-       2.70 ns in the trial of run r03), clk_ro 3.20 and 0.48 ns
+     - fails in run r07: clk_sys insertion 3.14 to 3.81 ns and skew 0.67 ns at ss on estimated wires (the pin
+       feed and controller take 1.62 ns of their 1.0 ns); clk_ro 2.77 to 3.19 ns, skew 0.43 ns. The double-width
+       trunk rule is left off in that run, since global routing dropped it net by net
    * - B3
      - A 60 um middle write channel meets about 205 nets at its west mouth against about 211 usable tracks, and
        ``addr1[8:7]`` of each macro also lie on the write side.
      - moderate
      - Middle write channel 160 um and the others 80 um, with ``addr1[8:7]`` routed in the write channels.
      - global-route record in runs/, overflow of the middle channel on met1 and met3
-     - run r04: one tile of horizontal overflow in the middle channel, but the west band overflows and the route
-       did not converge
+     - run r07: the middle channel overflows in 10 tiles on the vertical layers and in none on met1 and met3;
+       the route as a whole leaves 3,194 overflow, most of it over the rings
    * - B4
      - A cell ceiling of 74,000 lets a netlist of 111,000 cells pass the size check, three times the estimate.
      - moderate
@@ -214,8 +215,9 @@ The power and IR run is not yet run.
        (0.53 ns/mm). If the trial misses, the clk_sys pin moves to the west edge at the controller's height, which
        shortens the feed to about 0.5 mm.
      - clock tree trial record in runs/
-     - fails narrowly in run r05: clk_sys insertion 3.53 ns and skew 0.63 ns at ss on estimated wires (6.81 and
-       2.70 ns in the trial of run r03), clk_ro 3.20 and 0.48 ns
+     - fails in run r07: clk_sys insertion 3.14 to 3.81 ns and skew 0.67 ns at ss on estimated wires (the pin
+       feed and controller take 1.62 ns of their 1.0 ns); clk_ro 2.77 to 3.19 ns, skew 0.43 ns. The double-width
+       trunk rule is left off in that run, since global routing dropped it net by net
    * - D2
      - An hresetn pulse shorter than about 80 ns can release the bank while clk_sys still holds ``ack`` from an
        interrupted transfer. The defaults transfer then ends at once without being copied.

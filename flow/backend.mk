@@ -47,19 +47,21 @@ eco: gds
 	$(call stage,eco,$(RESULTS)/6_final.odb $(ECO_PARASITICS)/ctu_ss_100C_1v60.spef $(ECO_PARASITICS)/ctu_ff_n40C_1v95.spef flow/eco.tcl flow/corners.tcl flow/rc.tcl $(SDC),$(RESULTS)/7_eco.odb,ECO_SPEF_SLOW=$(ECO_PARASITICS)/ctu_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/ctu_ff_n40C_1v95.spef $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_gds,$(RESULTS)/7_eco.def flow/gds.py $(SRAM_LEF),$(RESULTS)/7_eco.gds,$(call stream,7_eco,eco.png))
 
-# hand-off views of the database after the ECO round, one session for each corner
-views: eco
-	$(call stage,views,$(RESULTS)/7_eco.odb flow/views.tcl $(wildcard constraints/*.sdc) $(RESULTS)/pin_order.txt,$(HANDOFF)/ctu.lef,VIEW_DB=$(RESULTS)/7_eco.odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
-	$(call stage,views_ss,$(RESULTS)/7_eco.odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_ss_100C_1v60.lib,VIEW_CORNER=ss_100C_1v60 VIEW_DB=$(RESULTS)/7_eco.odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
-	$(call stage,views_tt,$(RESULTS)/7_eco.odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_tt_025C_1v80.lib,VIEW_CORNER=tt_025C_1v80 VIEW_DB=$(RESULTS)/7_eco.odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
-	$(call stage,views_ff,$(RESULTS)/7_eco.odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_ff_n40C_1v95.lib,VIEW_CORNER=ff_n40C_1v95 VIEW_DB=$(RESULTS)/7_eco.odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
+# hand-off views of the final database, one session for each corner
+# The final database is the ECO round's; FINAL=6_final takes the routed database before it.
+FINAL ?= 7_eco
+views: $(if $(filter 7_eco,$(FINAL)),eco,gds)
+	$(call stage,views,$(RESULTS)/$(FINAL).odb flow/views.tcl $(wildcard constraints/*.sdc) $(RESULTS)/pin_order.txt,$(HANDOFF)/ctu.lef,VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
+	$(call stage,views_ss,$(RESULTS)/$(FINAL).odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_ss_100C_1v60.lib,VIEW_CORNER=ss_100C_1v60 VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
+	$(call stage,views_tt,$(RESULTS)/$(FINAL).odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_tt_025C_1v80.lib,VIEW_CORNER=tt_025C_1v80 VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
+	$(call stage,views_ff,$(RESULTS)/$(FINAL).odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_ff_n40C_1v95.lib,VIEW_CORNER=ff_n40C_1v95 VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
 
 # insertion delay, skew and tree slew at every corner and mode on the hand-off parasitics
 check-clock-tree: views
 	@mkdir -p $(CLOCK_CHECK)
 	@failed=0; \
 	for corner in $(CORNERS); do for mode in $(MODES); do \
-	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_ODB=$(RESULTS)/7_eco.odb CHECK_SPEF=$(HANDOFF)/ctu_$$corner.spef \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_ODB=$(RESULTS)/$(FINAL).odb CHECK_SPEF=$(HANDOFF)/ctu_$$corner.spef \
 	    CHECK_DIR=$(CLOCK_CHECK) $(OPENROAD) scripts/check_clock_tree.tcl > $(CLOCK_CHECK)/$${corner}_$$mode.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|(ss|tt|ff)_)' $(CLOCK_CHECK)/$${corner}_$$mode.log; \
 	done; done; \
@@ -68,7 +70,7 @@ check-clock-tree: views
 # the check must reject the same tree against an insertion limit of 1.0 ns
 check-clock-tree-negative: views
 	@mkdir -p $(CLOCK_CHECK)
-	@if CLOCK_INSERTION_MAX_NS=1.0 CHECK_CORNER=ss_100C_1v60 CHECK_MODE=func CHECK_ODB=$(RESULTS)/7_eco.odb \
+	@if CLOCK_INSERTION_MAX_NS=1.0 CHECK_CORNER=ss_100C_1v60 CHECK_MODE=func CHECK_ODB=$(RESULTS)/$(FINAL).odb \
 	    CHECK_SPEF=$(HANDOFF)/ctu_ss_100C_1v60.spef CHECK_DIR=$(CLOCK_CHECK) \
 	    $(OPENROAD) scripts/check_clock_tree.tcl > $(CLOCK_CHECK)/negative.log 2>&1; then \
 	  echo "check-clock-tree-negative: the lowered limit passed"; exit 1; \
@@ -91,12 +93,12 @@ power-sources: floorplan
 # layout, and the whole sign-off run (outside CI)
 .PHONY: power-sources signoff own-checks
 own-checks: views
-	tests/scan_shift/run.sh $(RESULTS)/7_eco.odb $(RESULTS)/scan_chains.txt
+	tests/scan_shift/run.sh $(RESULTS)/$(FINAL).odb $(RESULTS)/scan_chains.txt
 	tests/reset_xcheck/run.sh
 	tests/clock_pulses/run.sh
-	CHECK_ODB=$(RESULTS)/7_eco.odb $(OPENROAD) scripts/check_floorplan.tcl
-	$(MAKE) check-clock-tree check-clock-tree-negative
+	CHECK_ODB=$(RESULTS)/$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) check-clock-tree check-clock-tree-negative FINAL=$(FINAL)
 
 signoff: views power-sources
-	-$(MAKE) own-checks
-	signoff run signoff/ctu.toml -j $(THREADS)
+	-$(MAKE) own-checks FINAL=$(FINAL)
+	signoff run signoff/ctu.toml -j $(THREADS) -D final=$(FINAL)

@@ -364,26 +364,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# trunk at double width and spacing on met3 and met4
-# The trunk is the feed from each clock pin to its controller or mux, the domain root net and the nets
-# of the region tops with their repeaters. The branches and leaves below keep the default rule: with
-# the rule on every net between tree buffers (513 nets), global routing disabled it net by net and did
-# not converge (run r07).
-# The rule goes on after the repair, to keep it away from the resizer's incremental routing, which can
-# fail on clock nets with a rule (GRT-0183).
-create_ndr -name clock_trunk -spacing {met3:met4 *2} -width {met3:met4 *2}
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set trunk_nets 0
-set root_nets {}
-foreach mux {u_clocks/u_clkctl_sys/u_mux/u_cell u_clocks/u_clkctl_ro/u_mux/u_cell u_clocks/u_hclk_mux/u_cell} {
-  lappend root_nets [[[sta::sta_to_db_inst [get_cells $mux]] findITerm X] getNet]
-}
-foreach net [$block getNets] {
-  if {$net ni $root_nets && ![regexp {_(feed|root|balance)} [$net getName]]} continue
-  $net setNonDefaultRule $trunk_rule
-  incr trunk_nets
-}
-puts "trunk nets: $trunk_nets"
+# no double-width trunk rule
+# The specification plans the trunk at double width and spacing on met3 and met4. With the rule on the
+# nets between tree buffers (513 nets, or 142 on the feeds, roots and region tops) global routing did not
+# converge: each round ended with the router dropping the rule from a few clock nets and starting again
+# (run r07). The trunk is routed at the default rule until the channel congestion is solved.
 
 global_connect
 write_db $results/4_cts.odb

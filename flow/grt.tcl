@@ -63,6 +63,21 @@ detailed_placement
 check_placement -verbose
 puts "vertical channel beside the ring rows: $moved cells moved out, $taps tap cells removed"
 
+# repair before the global route, on placement parasitics
+# The electrical repair of the moved cells and the scan chains (stitched after the placement repair),
+# the repeater chains, and setup and hold at both corners. Repaired on global-route parasitics inside
+# an incremental route, repair_design had not finished after 25 minutes (run r07).
+estimate_parasitics -placement
+report_tns -digits 3 > $results/reports/grt_timing_before_repair.txt
+report_worst_slack -max -digits 3 >> $results/reports/grt_timing_before_repair.txt
+repair_design -slew_margin 10 -cap_margin 10
+source flow/repeaters.tcl
+replace_repeater_chains
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 40
+repair_timing -hold -hold_margin 0.10 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+
 # global route on met1 to met4
 # Capacity is reduced most on met1, which carries the rails and most cell pins. The placer saw the same
 # adjustments in its routability mode (flow/global_place.tcl).
@@ -151,27 +166,6 @@ puts "global route overflow: $overflow"
 if {$overflow > 0} {
   write_db $results/5_1_grt_overflow.odb
 }
-
-# repair with global-route parasitics, the changed nets routed again incrementally
-estimate_parasitics -global_routing
-report_tns -digits 3 > $results/reports/grt_timing_before_repair.txt
-report_worst_slack -max -digits 3 >> $results/reports/grt_timing_before_repair.txt
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-source flow/repeaters.tcl
-replace_repeater_chains
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 40
-repair_timing -hold -hold_margin 0.10 -allow_setup_violations
-detailed_placement
-check_placement -verbose
-set repair_congestion $results/reports/grt_congestion_repair.rpt
-file delete $repair_congestion
-global_route -end_incremental -congestion_report_file $repair_congestion
-set overflow [overflow_of $repair_congestion]
-set report [open $results/reports/grt.txt a]
-puts $report "global route overflow after repair: $overflow"
-close $report
-puts "global route overflow after repair: $overflow"
 
 # antenna repair on the global route
 # The ring LEF copy gives every macro input a gate area, so nets into the macros are protected too.

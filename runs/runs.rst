@@ -61,3 +61,12 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - 64,052 after one pass
      - none
      - not recorded
+   * - r06 placement spread
+     - 1e860db
+     - global placement settings, each to one global route; the taken one through placement
+     - -6.528 (clk_ro met)
+     - -195.6
+     - not judged
+     - 26 after five iterations, before repair (60,000 or more with the old setting)
+     - none
+     - not recorded

@@ -2,10 +2,14 @@ include = ["signoff/ctu.limits.toml", "signoff/ctu.power.toml"]
 design = "design.json"
 patience = 4
 
+# the final layout is the ECO stage's; -D final=6_final judges the routed layout before the ECO round
+[vars]
+final = "7_eco"
+
 [files]
 synth = "build/ctu/1_synth.v"
-odb = "build/ctu/7_eco.odb"
-gds = "build/ctu/7_eco.gds"
+odb = "build/ctu/$final.odb"
+gds = "build/ctu/$final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

@@ -1,0 +1,63 @@
+First pass through every stage
+==============================
+
+The RTL at commit 16408fc (window width registers copied per slice, transport register for the trigger word) went
+through the flow at commit 046c87a and later, at eight threads, in one results folder: ``make place``, ``make
+cts``, ``make grt`` and the stages after them. Figures are at ss_100C_1v60 with the flow constraints unless stated.
+
+.. image:: r07_cts.png
+
+Synthesis and placement
+-----------------------
+
+Synthesis gives 42,606 cells with the eight rings (42,105 before the register copies). The floorplan is that of run
+r02. Global placement is routability-driven at 0.40 (run r06).
+
+``repair_design`` inserted 16,736 buffers. ``replace_repeater_chains`` (``flow/repeaters.tcl``) then took out
+395 chains of six or more single-load repeaters and gave their nets 987 buf_8 repeaters every 400 um; a second
+electrical repair inserted 388 buffers and left no chain. The 31 transport registers stand at 1712.2, 1072.5 um,
+where the middle write channel meets the vertical channel. Tried on the placement of the same RTL without the chain
+replacement, the chain replacement alone took the worst slack from -8.061 ns to -0.430 ns, and the setup repair
+after it to +0.085 ns in 11 s.
+
+Lines from ``build/ctu/reports/place_timing.txt``::
+
+    clock      wns_ns      tns_ns  failing
+    clk_sys     0.000       0.000        0
+    clk_ro     -0.390      -1.488        4
+
+Placed timing is within 5% of each period: clk_sys meets, clk_ro misses by 0.39 ns of 16 ns on four overrun-check
+registers of the accept queue.
+
+Clock tree
+----------
+
+``flow/cts.tcl`` with leaves of at most 48 sinks (20 in run r05) builds in 6 minutes. After the tree, setup and hold
+repair at both corners (805 hold buffers) and the trunk rule on 142 nets. Figures on estimated wires::
+
+    clock     sinks          sinks  insertion_min_ns  insertion_max_ns  skew_ns
+    clk_sys  all         5286             3.141             3.808    0.667
+    clk_sys  gated        640             3.437             3.593    0.157
+    clk_sys  root mux output at 1.616 ns
+    clk_ro   all         1873             2.766             3.191    0.425
+    hclk     all          725             1.851             2.280    0.429
+
+    setup    clk_sys +0.084 ns, clk_ro -0.911 ns (ss)
+    hold     +0.095 ns or more at ff, +0.361 ns or more at ss
+
+clk_sys misses its insertion limit (3.5 ns) by 0.31 ns and its skew limit (0.6 ns) by 0.07 ns; the pin feed and
+the controller take 1.62 ns of the 1.0 ns that the specification's budget gives them. The clk_ro miss after the
+tree is a path from the accept queue to the readout's event length register that the hold repair lengthened with
+two delay cells at the slow corner.
+
+Global route
+------------
+
+With the trunk rule on every net between tree buffers (513 nets, the clock tree stage before its trunk change),
+global route did not converge: each round of 30 iterations ended with the router dropping the rule from a few
+clock nets and starting again, for more than 40 minutes. A probe of five iterations on that database left 5,187
+overflowing tiles, 4,536 of them over the rings: the electrical repair had put 330 buffers of east-west nets into
+the 60 um channel between the ring columns, level with the rings, and their nets crossed the rings on horizontal
+layers that the rings block. The global-route stage now keeps that channel beside each ring row free of cells
+(hard blockage, the cells moved to the nearer horizontal channel, its 616 tap cells removed), and the trunk rule
+covers only the feeds, the domain roots and the region tops.
