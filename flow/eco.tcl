@@ -4,6 +4,7 @@ read_spef -corner ss_100C_1v60 $::env(ECO_SPEF_SLOW)
 read_spef -corner ff_n40C_1v95 $::env(ECO_SPEF_FAST)
 
 set block [ord::get_db_block]
+set_routing_layers -signal met1-met4 -clock met3-met4
 set report [open $results/reports/eco.txt w]
 
 set setup_before [sta::worst_slack_cmd max]
@@ -79,12 +80,12 @@ global_route -end_incremental -congestion_report_file $results/reports/eco_conge
 
 global_connect
 set drc_report $results/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 for {set round 1} {$round <= 3} {incr round} {
   if {![check_antennas -report_file $results/reports/eco_antennas_$round.txt]} break
   if {![repair_antennas -ratio_margin 10]} break
   global_connect
-  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1
 }
 check_antennas -report_file $results/reports/eco_antennas.txt
 

@@ -167,10 +167,9 @@ if {$overflow > 0} {
   write_db $results/5_1_grt_overflow.odb
 }
 
-# antenna repair on the global route
-# The ring LEF copy gives every macro input a gate area, so nets into the macros are protected too.
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement -verbose
+# Antennas are repaired after detailed routing only. On this global route, with its overflow, the
+# repair's incremental reroute of 2,575 nets had not ended after 15 minutes (run r07). The ring LEF copy
+# gives every macro input a gate area, so nets into the macros are protected too.
 global_connect
 
 estimate_parasitics -global_routing

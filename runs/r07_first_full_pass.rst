@@ -61,3 +61,33 @@ the 60 um channel between the ring columns, level with the rings, and their nets
 layers that the rings block. The global-route stage now keeps that channel beside each ring row free of cells
 (hard blockage, the cells moved to the nearer horizontal channel, its 616 tap cells removed), and the trunk rule
 covers only the feeds, the domain roots and the region tops.
+
+The global-route stage as run: the channel beside the ring rows cleared (330 cells moved, 616 tap cells removed),
+repair on placement parasitics (300 buffers, 9 repeater chains replaced, 96 hold buffers), then one global route of
+20 iterations without the trunk rule. Lines from ``build/ctu/reports/grt.txt``::
+
+    met1            582460        267661           45.95%             3 /  0 / 952
+    met2            645291        277181           42.95%             0 /  4 / 1898
+    met3            670647        199925           29.81%             5 /  0 / 283
+    met4            452753        130804           28.89%             0 /  2 / 61
+    Total          2351151        875571           37.24%            8 /  6 / 3194
+    middle write channel met1 and met3 overflow 0 in 0 tiles
+    middle write channel met2 and met4 overflow 10 in 10 tiles
+
+The route goes on to detailed routing with this overflow, as a first pass that shows every miss. Antenna repair
+on the global route was taken out after its incremental reroute of 2,575 nets had not ended in 15 minutes;
+antennas are only checked after detailed routing in this pass.
+
+On global-route parasitics (``build/ctu/reports/grt_timing.txt``): setup clk_sys -0.030 ns, clk_ro -2.927 ns
+(TNS -167.2 ns), crossings (path delay group) -1.413 ns; hold at ff clk_ro and scan_clk -0.212 ns. The clk_ro
+paths are readout paths of the east strip that the route takes around the rings.
+
+Logic checks before routing
+---------------------------
+
+``signoff run --only size,equiv,rtl,structure,crossings,gatesim`` on the clock tree database (its netlist is that
+of the routed layout but for fill and routing repairs): size, equiv, rtl and crossings passed. Structure named two
+items, now listed under ``[[allow]]`` with their reasons: ``trig_word[3]`` is constant (the reserved saturation
+flag) and ``htrans[0]`` is unread. Gate-level simulation of the stitched netlist failed every run at its first
+clk_sys edge on the bench's check that ``scan_out`` stays low, which holds only for the RTL, where the scan outputs
+are tied low; the chains drive them once stitched. The bench now checks that ``scan_out`` is known.

@@ -70,3 +70,12 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - 26 after five iterations, before repair (60,000 or more with the old setting)
      - none
      - not recorded
+   * - r07 first full pass
+     - 16408fc
+     - placement, clock tree, global route with overflow, detailed route of 8 iterations (see its record)
+     - placed: met (clk_ro -0.390); global route: -0.030 (clk_ro -2.927)
+     - global route: -167.2
+     - +0.095 at ff after the tree; -0.212 at ff on global-route parasitics
+     - 3,194
+     - see the record
+     - not recorded
