@@ -6,6 +6,7 @@ import pya
 
 def_file = os.path.abspath(def_path)
 out_file = os.path.abspath(gds_path)
+image_file = os.path.abspath(image_path)
 lef_files = [os.path.abspath(name) for name in lefs.split()]
 gds_files = [os.path.abspath(name) for name in cells_gds.split()]
 with open(def_file) as handle:
@@ -79,5 +80,5 @@ view.load_layout(out_file, False)
 view.load_layer_props(os.path.join(os.path.dirname(os.path.abspath(lyt)), "sky130hd.lyp"))
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.path.abspath(image_path), 1600, 1250)
-print(f"wrote {image_path}")
+view.save_image(image_file, 1600, 1250)
+print(f"wrote {image_file}")

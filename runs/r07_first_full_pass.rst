@@ -91,3 +91,75 @@ items, now listed under ``[[allow]]`` with their reasons: ``trig_word[3]`` is co
 flag) and ``htrans[0]`` is unread. Gate-level simulation of the stitched netlist failed every run at its first
 clk_sys edge on the bench's check that ``scan_out`` stays low, which holds only for the RTL, where the scan outputs
 are tied low; the chains drive them once stitched. The bench now checks that ``scan_out`` is known.
+
+Detailed route, fill and GDS
+----------------------------
+
+``flow/route.tcl`` at eight threads, 47 minutes: the router's first route left 43,545 violations, and its eight
+repair iterations brought them to 26,021, 24,082, 8,781, 3,457, 2,927 and, after the last, 2,520. An earlier start
+with 24 iterations was stopped after two, to fit the pass into the session. ``check_antennas`` then found 1,139
+nets (1,274 pins) over the antenna ratio; antenna repair is not in this pass. ``flow/finish.tcl`` filled the rows
+and wrote ``6_final.odb`` and its DEF, and ``flow/gds.py`` streamed ``6_final.gds`` with the kit's cell and ring
+layouts (the picture below, from the GDS). Its own picture step failed on a relative path after the GDS was
+written; the script is fixed and the picture was made from the same GDS by hand. The ECO round and the hand-off
+views were not run.
+
+.. image:: r07_route.png
+
+The finish stage's timing on its own max-RC extraction of the routed database: setup clk_ro -7.770 ns (TNS
+-1904.3 ns over all groups), clk_sys -0.211 ns, crossings (path delay group) -3.301 ns; hold clk_ro and scan_clk
+-0.592 ns at ss.
+
+Sign-off of the routed layout
+-----------------------------
+
+``signoff run signoff/ctu.toml -D final=6_final``, split into groups run side by side, each with its own folder,
+on the routed layout before the ECO round. This is not one whole run, and ``runs/signoff.csv`` is not written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - size, structure, equiv, rtl, crossings
+     - pass (structure with the two listed allowances)
+   * - gatesim
+     - pass, 24 of 24: the bench on the synthesized and the final netlist from three random starts and all ones
+   * - placement
+     - fails: 11 cells stand more than 15 um from a tap (worst 27.6 um), next to the vertical channel whose tap
+       cells the global-route stage removed
+   * - grid, macros, corners, parasitics
+     - pass
+   * - power, ir
+     - pass: 114.4 mW on the workload (rings 48.2 mW, clock 25.0 mW), static drop 0.23% (4.2 mV) with the feed
+       points at the met5 strap ends
+   * - antenna
+     - fails: 1,139 nets (no antenna repair in this pass)
+   * - electrical
+     - fails: 5,545 pins over the slew limit at ss in func (worst 5.22 ns at a ring data input), 81 over their
+       capacitance limit
+   * - slack
+     - fails: setup in func at ss -7.770 ns (229 of 17,392 endpoints, readout paths from the accept queue), at tt
+       -0.349 ns; hold -0.592 ns at ss and -0.285 ns at ff (ring read data into the next scan input); removal in
+       shift and recovery in capture on the reset synchronizers (-3.30 ns at ss in capture)
+   * - clocks, sdc, constrained, exceptions, routing, drc, lvs
+     - not finished when the pass was recorded
+   * - rebuilt
+     - not judged in this run: the power feed file was built after the run started
+
+Own checks on the routed database: the scan shift simulation passes through all 16 chains of ``6_final.odb``, and
+the floorplan check passes (aspect 1.300, utilization 45.97%). The clock tree check, run with the sign-off
+extraction of each corner, fails: at ss in func clk_sys insertion 3.38 to 4.90 ns with 1.52 ns of skew, clk_ro
+3.14 to 4.99 ns with 1.84 ns of skew, and clock slews up to 1.62 ns (clk_sys) and 2.50 ns (clk_ro) at ring clock
+pins. The routed tree is far from its estimate: without the trunk rule and through the congested channels its
+wires to the rings are long and weakly driven.
+
+What it decided and what is open
+--------------------------------
+
+The first pass reaches GDS with every miss known. The channels between the ring rows carry more east-west
+wiring than the route can take: the global route's overflow, the detailed route's violations, the long clock
+wires to the rings, the slews at the ring pins and the readout setup misses all sit there. The next floorplan
+step is to keep the vertical channel free from the floorplan on (with its taps kept where cells remain), to give
+the write and read channels more tracks, and to bring the ring clocks and data through them on purpose, before the
+tree and the repairs are judged again.

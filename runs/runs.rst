@@ -72,10 +72,10 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - not recorded
    * - r07 first full pass
      - 16408fc
-     - placement, clock tree, global route with overflow, detailed route of 8 iterations (see its record)
-     - placed: met (clk_ro -0.390); global route: -0.030 (clk_ro -2.927)
-     - global route: -167.2
-     - +0.095 at ff after the tree; -0.212 at ff on global-route parasitics
+     - GDS; sign-off groups on the routed layout (see its record)
+     - placed: met (clk_ro -0.390); routed, sign-off: -7.770 (clk_ro, func, ss)
+     - routed, finish stage: -1904.3
+     - routed: -0.592 at ss, -0.285 at ff
      - 3,194
-     - see the record
+     - 2,520 router violations, 1,139 antenna nets
      - not recorded

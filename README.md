@@ -18,7 +18,7 @@ run that covers it. The [runs](runs/runs.rst) table leads to the run records.
 
 The block is **not signed off**. RTL, testbench and flow are at full size and every stage from synthesis to GDS is
 scripted. The function checks of sign-off pass, placed timing is within 5% of each period, and the first pass
-through routing is run r07 (see [its record](runs/r07_first_full_pass.rst)). Figures come from the commits named
+through routing to GDS is run r07 (see [its record](runs/r07_first_full_pass.rst)). Figures come from the commits named
 in the table; the RTL at 16408fc is frozen (below).
 
 | target | limit | measured | run, commit |
@@ -30,7 +30,7 @@ in the table; the RTL at 16408fc is frozen (below).
 | mutants, control logic | 14 of 20 | 19 of 20 | `signoff --only mutants`, 16408fc |
 | coverage, lines and branches | 90% | 99.7% and 99.6% | `signoff --only coverage`, 16408fc |
 | cells | at most 74,000 | 42,606 (with 8 macros) | r07, 16408fc |
-| outline | 1.3:1 at 46% | 2761.8 x 2124.3 um core, 1.300, 45.96% | r02, 1e860db (floorplan unchanged) |
+| outline | 1.3:1 at 46% | 2765.1 x 2127.0 um core, 1.300, 45.97% | r07, 16408fc |
 | clk_sys setup at ss, placed | within 5% of 13.333 ns (-0.67 ns) | met (0.000 ns) | r07, 16408fc |
 | clk_ro setup at ss, placed | within 5% of 16 ns (-0.80 ns) | -0.390 ns | r07, 16408fc |
 | setup after the clock tree, estimated wires | met | clk_sys +0.084 ns, clk_ro -0.911 ns | r07, 16408fc |
@@ -39,11 +39,16 @@ in the table; the RTL at 16408fc is frozen (below).
 | insertion delay, skew on clk_ro (ss, estimated wires) | 3.5 ns, 0.6 ns | 3.19 ns, 0.43 ns | r07, 16408fc |
 | global route | no overflow | 3,194, most of it over the rings, 10 in the middle write channel | r07, 16408fc |
 | setup and hold on global-route parasitics | met | setup clk_ro -2.927 ns, clk_sys -0.030 ns; hold -0.212 ns at ff | r07, 16408fc |
-| detailed route, GDS, sign-off in three modes | SIGNOFF PASS | see run r07 | r07, 16408fc |
-| static IR drop | 3% per rail | not run | |
+| detailed route | no violation | 2,520 router violations after 8 iterations, 1,139 antenna nets | r07, 16408fc |
+| setup and hold, routed, three modes, ss and ff | met | setup -7.770 ns at ss (func), hold -0.592 ns at ss and -0.285 ns at ff | r07 sign-off groups, 16408fc |
+| clk_sys, clk_ro insertion and skew, routed (own check, ss) | 3.5 ns, 0.6 ns | 4.90 / 1.52 ns and 4.99 / 1.84 ns, missed | r07, 16408fc |
+| gate-level simulation, equivalence, structure, crossings | pass | pass | r07 sign-off groups, 16408fc |
+| power on the workload | reported | 114.4 mW (rings 48.2 mW) | r07 sign-off groups, 16408fc |
+| static IR drop | 3% per rail | 0.23% | r07 sign-off groups, 16408fc |
+| DRC, LVS, routing check | clean | not finished in run r07 | |
 | clock controller pulses | two full pulses, none under 45% | pass | tests/clock_pulses, 3a3c99b |
 | four-state reset simulation | no unknown control output | pass | tests/reset_xcheck, 3a3c99b |
-| scan shift through all 16 chains | every bit through | pass | tests/scan_shift on the placed database, CI |
+| scan shift through all 16 chains | every bit through | pass on the placed (CI) and the routed database | tests/scan_shift, r07 |
 
 Closed: specification and review table, reference model, full-size RTL of every unit, self-checking testbench with
 twelve runs, mutants and coverage (both in CI), constraints for func, shift and capture, floorplan, power grid,
@@ -52,10 +57,11 @@ checks for the clock controller pulses, the four-state reset and the scan shift.
 
 Open: the global route leaves overflow, most of it where east-west nets cross the rings, so the detailed route
 of the first pass starts dirty and stops after eight repair iterations; antenna repair is not in that pass; clk_ro
-misses setup by 2.9 ns on global-route parasitics (readout paths of the east strip that route around the rings)
-and hold by 0.21 ns at ff; the clk_sys tree misses its insertion (3.81 ns) and skew (0.667 ns) limits, with the
-pin feed and controller at 1.62 ns of their 1.0 ns budget; the double-width trunk rule is left off; the ECO round
-and the hand-off views have no recorded run; the whole sign-off run in every mode is not complete. Every miss is
+misses setup by 7.8 ns on the routed layout (readout paths of the east strip that route around the rings) and
+hold by 0.29 ns at ff; the routed clock trees miss insertion, skew and slew limits; 1,139 nets break antenna rules
+and 5,545 pins the slew limit; the double-width trunk rule is left off; the ECO round and the hand-off views have no
+recorded run; the sign-off of run r07 ran in groups and routing, DRC, LVS, clocks, sdc, constrained and exceptions
+did not finish, so there is no whole sign-off run in every mode yet. Every miss is
 listed with its figure in [signoff/pending](signoff/pending), and run r07 says what was run and what was not.
 The locked 12 ns budget of the scan ports, which applies in every mode, leaves the clk_sys chains about -0.54 ns
 in func and capture (design review, row D14); it is listed and the limit is not edited.
