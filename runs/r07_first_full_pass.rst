@@ -142,7 +142,11 @@ on the routed layout before the ECO round. This is not one whole run, and ``runs
      - fails: setup in func at ss -7.770 ns (229 of 17,392 endpoints, readout paths from the accept queue), at tt
        -0.349 ns; hold -0.592 ns at ss and -0.285 ns at ff (ring read data into the next scan input); removal in
        shift and recovery in capture on the reset synchronizers (-3.30 ns at ss in capture)
-   * - clocks, sdc, constrained, exceptions, routing, drc, lvs
+   * - routing
+     - fails: rule markers of the router's checker (shorts: met1 655, met2 757, met3 534, met4 157; spacing: met1 67,
+       met2 5, met3 221, met4 237; one cut spacing) and 157 shorts between nets; 2,534 of the 2,634 markers lie in the ring
+       field between x = 995 and 2425 um, that is in the channels between the rings
+   * - clocks, sdc, constrained, exceptions, drc, lvs
      - not finished when the pass was recorded
    * - rebuilt
      - not judged in this run: the power feed file was built after the run started
