@@ -146,7 +146,12 @@ on the routed layout before the ECO round. This is not one whole run, and ``runs
      - fails: rule markers of the router's checker (shorts: met1 655, met2 757, met3 534, met4 157; spacing: met1 67,
        met2 5, met3 221, met4 237; one cut spacing) and 157 shorts between nets; 2,534 of the 2,634 markers lie in the ring
        field between x = 995 and 2425 um, that is in the channels between the rings
-   * - clocks, sdc, constrained, exceptions, drc, lvs
+   * - sdc, constrained, exceptions
+     - pass
+   * - clocks
+     - fails: clock slew at tt up to 1.30 ns against 0.15 ns (1,250 of 7,882 clock pins), port registers off the
+       mean arrival by up to 0.505 ns on clk_sys (limit 0.5) and 2.14 ns on scan_clk (limit 1.2)
+   * - drc, lvs
      - not finished when the pass was recorded
    * - rebuilt
      - not judged in this run: the power feed file was built after the run started

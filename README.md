@@ -42,7 +42,7 @@ in the table; the RTL at 16408fc is frozen (below).
 | detailed route | no violation | 2,520 router violations after 8 iterations, 1,139 antenna nets | r07, 16408fc |
 | setup and hold, routed, three modes, ss and ff | met | setup -7.770 ns at ss (func), hold -0.592 ns at ss and -0.285 ns at ff | r07 sign-off groups, 16408fc |
 | clk_sys, clk_ro insertion and skew, routed (own check, ss) | 3.5 ns, 0.6 ns | 4.90 / 1.52 ns and 4.99 / 1.84 ns, missed | r07, 16408fc |
-| gate-level simulation, equivalence, structure, crossings | pass | pass | r07 sign-off groups, 16408fc |
+| gate-level simulation, equivalence, structure, crossings, sdc, constrained, exceptions | pass | pass | r07 sign-off groups, 16408fc |
 | power on the workload | reported | 114.4 mW (rings 48.2 mW) | r07 sign-off groups, 16408fc |
 | static IR drop | 3% per rail | 0.23% | r07 sign-off groups, 16408fc |
 | routing check | clean | fails: 157 shorts between nets, about 2,600 rule markers | r07 sign-off groups, 16408fc |
@@ -61,7 +61,7 @@ of the first pass starts dirty and stops after eight repair iterations; antenna 
 misses setup by 7.8 ns on the routed layout (readout paths of the east strip that route around the rings) and
 hold by 0.29 ns at ff; the routed clock trees miss insertion, skew and slew limits; 1,139 nets break antenna rules
 and 5,545 pins the slew limit; the double-width trunk rule is left off; the ECO round and the hand-off views have no
-recorded run; the sign-off of run r07 ran in groups and DRC, LVS, clocks, sdc, constrained and exceptions
+recorded run; the sign-off of run r07 ran in groups and DRC and LVS
 did not finish, so there is no whole sign-off run in every mode yet. Every miss is
 listed with its figure in [signoff/pending](signoff/pending), and run r07 says what was run and what was not.
 The locked 12 ns budget of the scan ports, which applies in every mode, leaves the clk_sys chains about -0.54 ns
