@@ -96,12 +96,12 @@ Detailed route, fill and GDS
 ----------------------------
 
 ``flow/route.tcl`` at eight threads, 47 minutes: the router's first route left 43,545 violations, and its eight
-repair iterations brought them to 26,021, 24,082, 8,781, 3,457, 2,927 and, after the last, 2,520. An earlier start
+repair iterations brought them to 26,021, 24,082, 8,781, 4,732, 3,457, 2,927, 2,674 and 2,520. An earlier start
 with 24 iterations was stopped after two, to fit the pass into the session. ``check_antennas`` then found 1,139
 nets (1,274 pins) over the antenna ratio; antenna repair is not in this pass. ``flow/finish.tcl`` filled the rows
 and wrote ``6_final.odb`` and its DEF, and ``flow/gds.py`` streamed ``6_final.gds`` with the kit's cell and ring
 layouts (the picture below, from the GDS). Its own picture step failed on a relative path after the GDS was
-written; the script is fixed and the picture was made from the same GDS by hand. The ECO round and the hand-off
+written; the script is fixed, and the picture comes from the same GDS through a separate KLayout call. The ECO round and the hand-off
 views were not run.
 
 .. image:: r07_route.png
