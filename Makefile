@@ -64,7 +64,7 @@ floorplan: synth
 	$(call stage,floorplan,$(RESULTS)/1_synth.v flow/setup.tcl flow/rc.tcl flow/floorplan.tcl flow/pdn.tcl $(SDC) $(TECH_LEF) $(SC_LEF) $(SRAM_LEF),$(RESULTS)/2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
 
 global_place: floorplan
-	$(call stage,global_place,$(RESULTS)/2_floorplan.odb flow/setup.tcl flow/rc.tcl flow/global_place.tcl $(SDC),$(RESULTS)/3_1_global_place.odb,$(OPENROAD) flow/global_place.tcl)
+	$(call stage,global_place,$(RESULTS)/2_floorplan.odb flow/setup.tcl flow/rc.tcl flow/global_place.tcl flow/regions.tcl $(SDC),$(RESULTS)/3_1_global_place.odb,$(OPENROAD) flow/global_place.tcl)
 
 place: global_place
 	$(call stage,place,$(RESULTS)/3_1_global_place.odb flow/setup.tcl flow/rc.tcl flow/scan_stitch.tcl flow/repeaters.tcl flow/place.tcl $(SDC),$(RESULTS)/3_place.odb,$(OPENROAD) flow/place.tcl)

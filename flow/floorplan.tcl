@@ -264,7 +264,12 @@ foreach bterm [$block getBTerms] {
 }
 
 # well taps
-tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo
+# The rows are cut around the rings with their halos, and the 40 um pieces left in the vertical channel
+# beside each ring row are dropped (narrower than 45 um), so that the channel holds no cell and no tap.
+# Repair buffers of east-west nets stood there level with the rings in run r07, and their nets then
+# crossed the rings on the horizontal layers that the rings block.
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo \
+  -row_min_width 45
 
 # power grid
 source flow/pdn.tcl

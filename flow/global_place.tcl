@@ -31,6 +31,26 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+# fences for this step only (flow/regions.tcl): the east logic over the east strip, the rest over the
+# west band, each ending 30 um short of the ring field
+source flow/regions.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set field_lx [$core xMax]
+set field_ux [$core xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set field_lx [expr {min($field_lx, [[$inst getBBox] xMin])}]
+    set field_ux [expr {max($field_ux, [[$inst getBBox] xMax])}]
+  }
+}
+set mouth [expr {30 * $dbu}]
+proc in_microns {args} { lmap value $args {expr {$value / double($::dbu)}} }
+add_fences $block \
+  [in_microns [$core xMin] [$core yMin] [expr {$field_lx - $mouth}] [$core yMax]] \
+  [in_microns [expr {$field_ux + $mouth}] [$core yMin] [$core xMax] [$core yMax]]
 global_placement -density 0.40 -routability_driven -pad_left 1 -pad_right 1
+remove_fences $block
 
 write_db $results/3_1_global_place.odb

@@ -64,6 +64,72 @@ foreach cell $transport {
 }
 puts [format "%d transport registers at %.1f %.1f um" [llength $transport] [expr {$transport_x / double($dbu)}] [expr {$transport_y / double($dbu)}]]
 
+# time unit beside the time_sync pin
+# time_sync enters the coarse time counter and the admission time (now_next - D) through a 17-bit
+# increment and a 17-bit subtraction, behind an input budget of 5.3 ns at the port. Global placement
+# leaves these cells where the counter's loads pull them: at the east edge of the west band, level
+# with the third ring row, about 1,600 um from the pin, with the admission time registers a further
+# 600 um west among the port units, and the path missed setup by 1.0 ns (run r08, placement). The
+# registers that time_sync reaches, the cells on those paths and every cell whose loads are all among
+# them stand in a square 150 um north of the pin, from where the registers feed their loads in a full
+# clk_sys cycle. Legalization spreads them to free sites.
+set time_cells [dict create]
+set time_registers 0
+set pending [list [[$block findBTerm time_sync] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $time_cells [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    dict set time_cells [$inst getName] 1
+    if {[regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} {
+      incr time_registers
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+    }
+  }
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $time_cells [$inst getName]] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    if {[regexp {_reg} [$inst getName]]} continue
+    set loads 0
+    set inside 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[llength [[$iterm getNet] getBTerms]]} { set inside 0 }
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} continue
+        incr loads
+        if {![dict exists $time_cells [[$load getInst] getName]]} { set inside 0 }
+      }
+    }
+    if {$loads && $inside} {
+      dict set time_cells [$inst getName] 1
+      set grown 1
+    }
+  }
+}
+lassign [[$block findBTerm time_sync] getFirstPinLocation] valid time_x time_y
+set time_y [expr {[[$block getCoreArea] yMin] + 150 * $dbu}]
+set side [expr {int(ceil(sqrt([dict size $time_cells])))}]
+set pitch [expr {4 * $dbu}]
+set index 0
+foreach name [dict keys $time_cells] {
+  set inst [$block findInst $name]
+  $inst setLocation [expr {$time_x + ($index % $side - $side / 2) * $pitch}] \
+    [expr {$time_y + ($index / $side - $side / 2) * $pitch}]
+  $inst setPlacementStatus PLACED
+  incr index
+}
+puts [format "time unit: %d registers and %d other cells around %.1f %.1f um" $time_registers \
+  [expr {[dict size $time_cells] - $time_registers}] [expr {$time_x / double($dbu)}] [expr {$time_y / double($dbu)}]]
+
 # tie cells beside their loads
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
