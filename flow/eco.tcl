@@ -9,11 +9,15 @@ set report [open $results/reports/eco.txt w]
 
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
-puts $report [format "before: setup %.3f ns, hold %.3f ns" [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+set antennas_before [check_antennas -report_file $results/reports/eco_antennas_before.txt]
+puts $report [format "before: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations, %d antenna nets" \
+  [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before] $slew_before $cap_before $antennas_before]
 
-# An ECO round only runs where the routed database misses setup or hold. Otherwise the routed database
-# is taken over as it stands.
-if {$setup_before >= 0 && $hold_before >= 0} {
+# An ECO round only runs where the routed database misses setup, hold, an electrical limit or an antenna
+# rule. Otherwise the routed database is taken over as it stands.
+if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before == 0 && $antennas_before == 0} {
   puts $report "nothing to repair"
   close $report
   file copy -force $results/6_final.odb $results/7_eco.odb
@@ -37,8 +41,41 @@ foreach net [$block getNets] {
 # timing repair on the extracted parasitics
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+
+# A hold buffer that the earlier stages put on a net shared with setup-critical paths is taken out, and
+# hold is repaired again without breaking setup; the endpoints it leaves get a delay cell at their own
+# input. The global-route stage of run r08 put a 1.34 ns delay cell on the time_sync input, ahead of
+# every path of the time unit, and the admission time then missed setup by 1.6 ns.
+set late_holds {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set pin [get_pins -quiet [$inst getName]/X]
+  if {$pin ne "" && [get_property $pin slack_max] < 0} { lappend late_holds [$inst getName] }
+}
+puts $report "hold buffers on failing setup paths, removed: [llength $late_holds] [lrange $late_holds 0 9]"
+if {[llength $late_holds]} {
+  remove_buffers {*}$late_holds
+}
+repair_timing -hold -hold_margin 0.05
+set endpoint_delays 0
+set endpoint_failures 0
+set dbu [$block getDbUnitsPerMicron]
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set pin [$path pin]
+  if {[get_property $pin slack_max] < 1.0} continue
+  set location [lmap v [[[sta::sta_to_db_pin $pin] getInst] getLocation] {expr {$v / double($dbu)}}]
+  if {[catch {insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -buffer_name eco_hold -net_name eco_hold_net \
+        -location $location} message]} {
+    puts $report "no delay cell at [get_full_name $pin]: $message"
+    incr endpoint_failures
+  } else {
+    incr endpoint_delays
+  }
+}
+puts $report "hold delay cells at endpoints: $endpoint_delays, not inserted: $endpoint_failures"
 
 # Only new and resized cells may move in legalization, the rest are locked around it.
 set locked {}
@@ -96,6 +133,10 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+estimate_parasitics -global_routing
+puts $report [format "after, on global-route parasitics: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 close $report
 
 write_db $results/7_eco.odb

@@ -5,11 +5,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # vertical channel beside the ring rows
-# The electrical repair put buffers of east-west nets into the 60 um channel between the two ring
-# columns, level with the rings, and the global route then had to cross a ring on a horizontal layer
-# that the ring blocks: about 4,500 of 5,200 overflowing tiles lay over the rings (run r07). The channel
-# beside each ring row is kept free of cells: a hard blockage, the cells there moved to the nearer
-# horizontal channel and legalized, and the channel's tap cells, which no cell needs any more, removed.
+# The floorplan keeps the channel between the two ring columns free of cells level with each ring row
+# (no rows there, flow/floorplan.tcl). A cell there would put its nets across a ring
+# on the horizontal layers that the ring blocks (run r07), so the stage stops on any.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
@@ -25,47 +23,25 @@ foreach a $macro_boxes {
 if {[llength $channel_boxes] != 4} {
   error "expected the vertical channel beside four ring rows, found [llength $channel_boxes]"
 }
-proc in_channel {inst} {
-  set b [$inst getBBox]
-  foreach box $::channel_boxes {
-    lassign $box x1 y1 x2 y2
-    if {[$b xMax] > $x1 && [$b xMin] < $x2 && [$b yMax] > $y1 && [$b yMin] < $y2} { return $box }
-  }
-  return {}
-}
-set moved 0
-set taps 0
+set in_channel 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
-  set box [in_channel $inst]
-  if {$box eq ""} continue
-  if {[string match *tapvpwrvgnd* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-    incr taps
-    continue
-  }
-  lassign $box x1 y1 x2 y2
   set b [$inst getBBox]
-  lassign [$inst getLocation] x y
-  if {[$b yMin] - $y1 < $y2 - [$b yMax]} {
-    set y [expr {$y1 - 10 * $dbu - ([$b yMax] - [$b yMin])}]
-  } else {
-    set y [expr {$y2 + 10 * $dbu}]
+  foreach box $channel_boxes {
+    lassign $box x1 y1 x2 y2
+    if {[$b xMax] > $x1 && [$b xMin] < $x2 && [$b yMax] > $y1 && [$b yMin] < $y2} {
+      puts "in the vertical channel: [$inst getName]"
+      incr in_channel
+    }
   }
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr moved
 }
-foreach box $channel_boxes {
-  odb::dbBlockage_create $block {*}$box
+if {$in_channel} {
+  error "$in_channel cells stand in the vertical channel beside the ring rows"
 }
-detailed_placement
-check_placement -verbose
-puts "vertical channel beside the ring rows: $moved cells moved out, $taps tap cells removed"
 
 # repair before the global route, on placement parasitics
-# The electrical repair of the moved cells and the scan chains (stitched after the placement repair),
-# the repeater chains, and setup and hold at both corners. Repaired on global-route parasitics inside
+# The electrical repair of the scan chains (stitched after the placement repair), the repeater chains,
+# and setup and hold at both corners. Repaired on global-route parasitics inside
 # an incremental route, repair_design had not finished after 25 minutes (run r07).
 estimate_parasitics -placement
 report_tns -digits 3 > $results/reports/grt_timing_before_repair.txt
@@ -79,6 +55,10 @@ detailed_placement
 check_placement -verbose
 
 # global route on met1 to met4
+# 20 congestion iterations: on the placement of run r08 they left 234 overflow, all in the two read
+# channels east of the vertical channel, and 50 left 687. Lowering the met1 and met2 reduction over the
+# channels with region adjustments broke the router's capacity count (met2 resources rose a hundredfold
+# and 19,529 overflowed), so the reduction is the same everywhere.
 # Capacity is reduced most on met1, which carries the rails and most cell pins. The placer saw the same
 # adjustments in its routability mode (flow/global_place.tcl).
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -86,6 +66,7 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+
 
 proc overflow_of {file} {
   set overflow 0
@@ -157,19 +138,34 @@ foreach {direction layers} {Horizontal "met1 and met3" Vertical "met2 and met4"}
 }
 
 # An overflowed global route goes on to detailed routing, which mends what it can and reports the
-# rest as violations, so that the first pass through every stage shows each miss. The overflow is
-# written to the report and the database is kept for the congestion map.
+# rest as violations. The overflow is written to the report and the database is kept for the
+# congestion map.
 set overflow [overflow_of $congestion]
 puts $report "global route overflow: $overflow"
-close $report
 puts "global route overflow: $overflow"
 if {$overflow > 0} {
   write_db $results/5_1_grt_overflow.odb
 }
 
-# Antennas are repaired after detailed routing only. On this global route, with its overflow, the
-# repair's incremental reroute of 2,575 nets had not ended after 15 minutes (run r07). The ring LEF copy
-# gives every macro input a gate area, so nets into the macros are protected too.
+# antenna repair on the global route
+# The ring LEF copy gives every macro input a gate area, so nets into the rings are repaired too. The
+# repair's incremental reroute did not end on an overflowed route: 2,575 nets for more than 15 minutes
+# with 3,194 overflow (run r07), and after inserting 1,024 jumpers on 938 nets, for more than 18 minutes
+# with 273 overflow (run r08). It runs only on a route without overflow, and the report says when it did
+# not; the ECO round repairs the antennas of the routed layout then.
+if {$overflow == 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { incr diodes }
+  }
+  puts $report "antenna repair: done, $diodes diodes in the block"
+} else {
+  puts $report "antenna repair: not run, the global route overflows"
+}
+close $report
+
 global_connect
 
 estimate_parasitics -global_routing
