@@ -44,19 +44,20 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 
-# A hold buffer that the earlier stages put on a net shared with setup-critical paths is taken out, and
-# hold is repaired again without breaking setup; the endpoints it leaves get a delay cell at their own
-# input. The global-route stage of run r08 put a 1.34 ns delay cell on the time_sync input, ahead of
-# every path of the time unit, and the admission time then missed setup by 1.6 ns.
+# A hold buffer that the earlier stages put on a net shared with setup-critical paths becomes a plain
+# buffer (buf_2, same pins), and hold is repaired again without breaking setup; the endpoints it leaves
+# get a delay cell at their own input. The global-route stage of run r08 put a 1.34 ns delay cell on the
+# time_sync input, ahead of every path of the time unit, and the admission time then missed setup by
+# 1.6 ns. Removing the buffer inside the incremental route stopped the round (GRT-0703, run r08).
 set late_holds {}
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} continue
   set pin [get_pins -quiet [$inst getName]/X]
   if {$pin ne "" && [get_property $pin slack_max] < 0} { lappend late_holds [$inst getName] }
 }
-puts $report "hold buffers on failing setup paths, removed: [llength $late_holds] [lrange $late_holds 0 9]"
-if {[llength $late_holds]} {
-  remove_buffers {*}$late_holds
+puts $report "hold buffers on failing setup paths, made plain buffers: [llength $late_holds] [lrange $late_holds 0 9]"
+foreach name $late_holds {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 }
 repair_timing -hold -hold_margin 0.05
 set endpoint_delays 0
@@ -103,7 +104,8 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-    if {![info exists location_before([$inst getName])] || $location_before([$inst getName]) ne [$inst getLocation]} {
+    if {![info exists location_before([$inst getName])] || $location_before([$inst getName]) ne [$inst getLocation]
+        || $master_before([$inst getName]) ne [[$inst getMaster] getName]} {
       set moved 1
     }
   }
