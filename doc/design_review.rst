@@ -139,7 +139,9 @@ The power and IR run is not yet run.
      - clock tree trial record in runs/
      - fails in run r07: clk_sys insertion 3.14 to 3.81 ns and skew 0.67 ns at ss on estimated wires (the pin
        feed and controller take 1.62 ns of their 1.0 ns); clk_ro 2.77 to 3.19 ns, skew 0.43 ns. The double-width
-       trunk rule is left off in that run, since global routing dropped it net by net
+       trunk rule is left off in that run, since global routing dropped it net by net. Run r08 (fenced
+       placement): clk_sys 3.22 to 3.84 ns, skew 0.62 ns on estimated wires, the pin feed and controller
+       1.68 ns; clk_ro 2.16 to 2.71 ns, skew 0.55 ns
    * - B3
      - A 60 um middle write channel meets about 205 nets at its west mouth against about 211 usable tracks, and
        ``addr1[8:7]`` of each macro also lie on the write side.
@@ -147,7 +149,9 @@ The power and IR run is not yet run.
      - Middle write channel 160 um and the others 80 um, with ``addr1[8:7]`` routed in the write channels.
      - global-route record in runs/, overflow of the middle channel on met1 and met3
      - run r07: the middle channel overflows in 10 tiles on the vertical layers and in none on met1 and met3;
-       the route as a whole leaves 3,194 overflow, most of it over the rings
+       the route as a whole leaves 3,194 overflow, most of it over the rings. Run r08 (fenced placement): no
+       overflow in the middle channel; the route as a whole leaves 273, all in the two read channels east of
+       the vertical channel, and the detailed route ends without a violation
    * - B4
      - A cell ceiling of 74,000 lets a netlist of 111,000 cells pass the size check, three times the estimate.
      - moderate

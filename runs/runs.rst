@@ -79,3 +79,12 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - 3,194
      - 2,520 router violations, 1,139 antenna nets
      - not recorded
+   * - r08 fenced placement
+     - 16408fc
+     - GDS and ECO round; whole sign-off run on the routed layout (see its record)
+     - placed: -0.054 (clk_ro met); after the tree: +0.058; routed, finish stage: -2.237 (clk_ro -0.993)
+     - routed, finish stage: -657.6
+     - after the tree: +0.092 at ff
+     - 273, all in the read channels
+     - 0 router violations after 12 iterations, 1,246 antenna nets
+     - 3,075,860 with macros (52%)

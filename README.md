@@ -7,7 +7,7 @@ macros), histograms them in 80 bins of one eighth cycle, finds the leading time 
 trigger word east 18 cycles after its time slice. On a trigger accept it reads the matching hits back out of the
 rings on the 62.5 MHz link clock. An AHB-Lite slave on the north edge holds the configuration.
 
-![design after the clock tree](runs/r07_cts.png)
+![placement of run r08](runs/r08_place.png)
 
 The [specification](doc/spec.rst) gives the design with its floorplan and clocking, the
 [interface specification](doc/interface.rst) every port and register, the [integration notes](doc/integration.rst)
@@ -17,55 +17,63 @@ run that covers it. The [runs](runs/runs.rst) table leads to the run records.
 ## Status
 
 The block is **not signed off**. RTL, testbench and flow are at full size and every stage from synthesis to GDS is
-scripted. The function checks of sign-off pass, placed timing is within 5% of each period, and the first pass
-through routing to GDS is run r07 (see [its record](runs/r07_first_full_pass.rst)). Figures come from the commits named
-in the table; the RTL at 16408fc is frozen (below).
+scripted. Run r08 (see [its record](runs/r08_fenced_placement.rst)) places the east logic in the east strip by a
+placement fence, routes without a router violation and passes DRC and LVS; the whole sign-off run of its routed
+layout (`signoff run signoff/ctu.toml -D final=6_final --record`, flow at commit 97011f9, RTL 16408fc) ends
+**SIGNOFF FAIL** with 22 checks passed, four open (antenna, slack, clocks, electrical) and five failed only because
+their pending rows had nothing left to list (placement, routing, drc, lvs, record; the rows are removed). Figures
+come from the runs and commits named in the table; the RTL at 16408fc is frozen (below).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 | bench workload, 16408fc |
-| trigger latency, min and max | at most 19, constant | 18 and 18 | bench workload, 16408fc |
-| bench runs | all pass | 12 of 12 | `signoff --only bench`, 16408fc |
+| throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 | r08 sign-off, 16408fc |
+| trigger latency, min and max | at most 19, constant | 18 and 18 | r08 sign-off, 16408fc |
+| bench runs | all pass | 18 of 18 items | r08 sign-off, 16408fc |
 | mutants, all modules | 26 of 30 | 29 of 30 | `signoff --only mutants`, 16408fc |
 | mutants, control logic | 14 of 20 | 19 of 20 | `signoff --only mutants`, 16408fc |
 | coverage, lines and branches | 90% | 99.7% and 99.6% | `signoff --only coverage`, 16408fc |
-| cells | at most 74,000 | 42,606 (with 8 macros) | r07, 16408fc |
-| outline | 1.3:1 at 46% | 2765.1 x 2127.0 um core, 1.300, 45.97% | r07, 16408fc |
-| clk_sys setup at ss, placed | within 5% of 13.333 ns (-0.67 ns) | met (0.000 ns) | r07, 16408fc |
-| clk_ro setup at ss, placed | within 5% of 16 ns (-0.80 ns) | -0.390 ns | r07, 16408fc |
-| setup after the clock tree, estimated wires | met | clk_sys +0.084 ns, clk_ro -0.911 ns | r07, 16408fc |
-| hold after the clock tree, estimated wires | met | +0.095 ns at ff, +0.361 ns at ss | r07, 16408fc |
-| insertion delay, skew on clk_sys (ss, estimated wires) | 3.5 ns, 0.6 ns | 3.81 ns, 0.67 ns, missed | r07, 16408fc |
-| insertion delay, skew on clk_ro (ss, estimated wires) | 3.5 ns, 0.6 ns | 3.19 ns, 0.43 ns | r07, 16408fc |
-| global route | no overflow | 3,194, most of it over the rings, 10 in the middle write channel | r07, 16408fc |
-| setup and hold on global-route parasitics | met | setup clk_ro -2.927 ns, clk_sys -0.030 ns; hold -0.212 ns at ff | r07, 16408fc |
-| detailed route | no violation | 2,520 router violations after 8 iterations, 1,139 antenna nets | r07, 16408fc |
-| setup and hold, routed, three modes, ss and ff | met | setup -7.770 ns at ss (func), hold -0.592 ns at ss and -0.285 ns at ff | r07 sign-off groups, 16408fc |
-| clk_sys, clk_ro insertion and skew, routed (own check, ss) | 3.5 ns, 0.6 ns | 4.90 / 1.52 ns and 4.99 / 1.84 ns, missed | r07, 16408fc |
-| gate-level simulation, equivalence, structure, crossings, sdc, constrained, exceptions | pass | pass | r07 sign-off groups, 16408fc |
-| power on the workload | reported | 114.4 mW (rings 48.2 mW) | r07 sign-off groups, 16408fc |
-| static IR drop | 3% per rail | 0.23% | r07 sign-off groups, 16408fc |
-| routing check | clean | fails: 157 shorts between nets, about 2,600 rule markers | r07 sign-off groups, 16408fc |
-| DRC, LVS | clean | not finished in run r07 | |
+| cells | at most 74,000 | 42,598 | r08 sign-off, 16408fc |
+| outline | 1.3:1 at 46% | 2765.1 x 2127.0 um core, 1.300, 45.97% | r08, 16408fc |
+| clk_sys setup at ss, placed | within 5% of 13.333 ns (-0.67 ns) | -0.054 ns | r08, 0327330 |
+| clk_ro setup at ss, placed | within 5% of 16 ns (-0.80 ns) | met | r08, 0327330 |
+| setup after the clock tree, estimated wires | met | clk_sys +0.058 ns, clk_ro +1.554 ns | r08, 0327330 |
+| hold after the clock tree, estimated wires | met | +0.092 ns at ff | r08, 0327330 |
+| insertion delay, skew on clk_sys (ss, estimated wires) | 3.5 ns, 0.6 ns | 3.84 ns, 0.62 ns, missed | r08, 0327330 |
+| insertion delay, skew on clk_ro (ss, estimated wires) | 3.5 ns, 0.6 ns | 2.71 ns, 0.55 ns | r08, 0327330 |
+| global route | no overflow | 273, all in the two read channels east of the vertical channel | r08, 97011f9 |
+| detailed route | no violation | 0 after 12 iterations; 1,246 antenna nets | r08, 97011f9 |
+| routing check, DRC, LVS | clean | pass | r08 sign-off, 97011f9 |
+| setup, routed, three modes, ss and tt | met | -2.334 ns at ss (time_sync input), -0.516 ns at tt | r08 sign-off, 97011f9 |
+| hold, removal and recovery, routed | met | hold -0.264 ns at ss, -0.145 ns at ff; recovery -2.222 ns in capture | r08 sign-off, 97011f9 |
+| clock slew at tt, port register skew | 150 ps; 0.5 and 1.2 ns | 395 ps (969 pins); port skew met | r08 sign-off, 97011f9 |
+| electrical limits | none over | 5,004 slew pins at ss, 73 capacitance pins | r08 sign-off, 97011f9 |
+| antenna | none | 1,246 nets | r08 sign-off, 97011f9 |
+| clk_sys, clk_ro insertion and skew, routed (own check, ss) | 3.5 ns, 0.6 ns | 5.48 / 1.67 ns and 3.29 / 0.83 ns, missed | r08, 97011f9 |
+| gate-level simulation, equivalence, structure, crossings, sdc, constrained, exceptions | pass | pass | r08 sign-off, 97011f9 |
+| power on the workload | reported | 115.2 mW | r08 sign-off, 97011f9 |
+| static IR drop | 3% per rail | 0.24% (VDD, 4.3 mV), 0.22% (VSS) | r08 sign-off, 97011f9 |
 | clock controller pulses | two full pulses, none under 45% | pass | tests/clock_pulses, 3a3c99b |
 | four-state reset simulation | no unknown control output | pass | tests/reset_xcheck, 3a3c99b |
-| scan shift through all 16 chains | every bit through | pass on the placed (CI) and the routed database | tests/scan_shift, r07 |
+| scan shift through all 16 chains | every bit through | pass on the placed (CI) and the routed database | tests/scan_shift, r08 |
+| floorplan targets | aspect, utilization, pins, orientation | pass on the routed database | scripts/check_floorplan.tcl, r08 |
 
 Closed: specification and review table, reference model, full-size RTL of every unit, self-checking testbench with
-twelve runs, mutants and coverage (both in CI), constraints for func, shift and capture, floorplan, power grid,
-routability-driven placement with the repeater-chain replacement, scan stitching, the clock tree stage, and the own
-checks for the clock controller pulses, the four-state reset and the scan shift.
+twelve runs, mutants and coverage (both in CI), constraints for func, shift and capture, floorplan with the
+vertical channel kept free, power grid, fenced routability-driven placement with the repeater-chain replacement,
+scan stitching, the clock tree stage, global and detailed route, fill and GDS, a whole sign-off run in every mode
+(recorded in runs/signoff.csv), hand-off views of the routed layout, and the own checks for the clock controller
+pulses, the four-state reset, the scan shift and the floorplan.
 
-Open: the global route leaves overflow, most of it where east-west nets cross the rings, so the detailed route
-of the first pass starts dirty and stops after eight repair iterations; antenna repair is not in that pass; clk_ro
-misses setup by 7.8 ns on the routed layout (readout paths of the east strip that route around the rings) and
-hold by 0.29 ns at ff; the routed clock trees miss insertion, skew and slew limits; 1,139 nets break antenna rules
-and 5,545 pins the slew limit; the double-width trunk rule is left off; the ECO round and the hand-off views have no
-recorded run; the sign-off of run r07 ran in groups and DRC and LVS
-did not finish, so there is no whole sign-off run in every mode yet. Every miss is
-listed with its figure in [signoff/pending](signoff/pending), and run r07 says what was run and what was not.
-The locked 12 ns budget of the scan ports, which applies in every mode, leaves the clk_sys chains about -0.54 ns
-in func and capture (design review, row D14); it is listed and the limit is not edited.
+Open: setup at ss on the time_sync input, behind a hold delay cell that the global-route stage put there; hold at
+the east rings' write data inputs; removal and recovery of the reset synchronizers in shift and capture; slew and
+capacitance limits (the rings' read data outputs drive long wires, and 5,004 pins are over the slew limit at ss);
+clock slew at tt on the leaves of the ring write data registers; the clock insertion and skew limits of the own
+check; 1,246 antenna nets; 273 global-route overflow in the read channels; the double-width trunk rule is left off.
+The ECO round (`flow/eco.tcl`) is meant for the timing, electrical and antenna misses; its first run stopped on a
+buffer removal inside the incremental route, and run r08 records the second. Every miss is listed with its figure
+in [signoff/pending](signoff/pending), and run r08 says what was run and what was not. The locked 12 ns budget of
+the scan ports, which applies in every mode, leaves the clk_sys chains at -0.084 ns in func and capture (design
+review, row D14); it is listed and the limit is not edited.
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
