@@ -169,3 +169,42 @@ hand-off views of the routed layout (abstract, netlist, constraints, and a SPEF 
 one session a corner) and ran the clock tree check on their parasitics. At ss in func: clk_sys 3.817 to 5.482 ns
 with 1.665 ns of skew, clk_ro 2.467 to 3.292 ns with 0.825 ns, tree slews up to 0.914 ns at the ring clock pins;
 the check fails.
+
+ECO round
+---------
+
+``make eco`` on ``6_final.odb``, with each corner's parasitics from its own extraction (``flow/views.tcl``), at
+eight threads. Its first start stopped when it removed the 1.34 ns delay cell on the ``time_sync`` input inside the
+incremental route (GRT-0703); the round now turns such a cell into a plain buffer with the same pins (commit
+05bbe6c). Lines from ``build/ctu/logs/eco.log`` of the second start::
+
+    [INFO ANT-0002] Found 1246 net violations.
+    [INFO RSZ-0034] Found 4975 slew violations.
+    [INFO RSZ-0036] Found 91 capacitance violations.
+    [INFO RSZ-0039] Resized 3556 instances.
+    [INFO RSZ-0038] Inserted 351 buffers in 2696 nets.
+    [INFO RSZ-0094] Found 458 endpoints with setup violations.
+        final |       0 |      63 |        0 |      4 |    17 |    +0.0% |   -0.108 |      -19.0 | ...
+    [INFO RSZ-0046] Found 38 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 39 hold buffers.
+
+The setup repair took the worst slack from -1.973 ns (after the electrical repair) to -0.108 ns before the delay cell
+on ``time_sync`` was made a plain buffer; the hold repair after it ended at +0.051 ns. The detailed route of the
+changed nets ended without a violation, and three rounds of antenna repair with a detailed route each took the
+antenna nets from 1,246 to 1,132, 88, 11 and 0, every route ending without a violation. The round then stopped at
+the placement check after fill (DPL-0033): the padding of one tie cell (``u_store/push_open_reg_67``, conb_1,
+padded one site each side against npc.2) was taken by a cell that the round placed beside it. No ``7_eco``
+database was written, so the ECO result has no sign-off run; the round took 81 minutes. The placement of the
+cells that the antenna repair inserts must respect the tie cells' padding before the round can finish.
+
+What it decided and what is open
+--------------------------------
+
+Fencing the east logic in the east strip removed the wiring across the rings: the overflow fell from 3,194 to
+273 and the detailed route ends clean, and routing, DRC and LVS pass at sign-off. Still open, each on the pending
+list with its figure: the antennas of the routed layout (repaired by the ECO round, which does not yet finish),
+setup on the ``time_sync`` input (a hold delay cell on a shared net), hold at the east rings' write data inputs,
+removal and recovery of the reset synchronizers, the slew and capacitance limits (the rings' read data outputs
+drive long wires unbuffered, and many nets are over the slew limit at ss), clock slew at tt on the leaves of the
+ring write data registers, which sit in the channels away from their leaf buffers, the own check's clock
+insertion and skew, and the 273 overflow in the read channels.

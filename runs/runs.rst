@@ -81,7 +81,7 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - not recorded
    * - r08 fenced placement
      - 16408fc
-     - GDS and ECO round; whole sign-off run on the routed layout (see its record)
+     - GDS, whole sign-off run on the routed layout; ECO round stopped after fill (see its record)
      - placed: -0.054 (clk_ro met); after the tree: +0.058; routed, finish stage: -2.237 (clk_ro -0.993)
      - routed, finish stage: -657.6
      - after the tree: +0.092 at ff

@@ -69,8 +69,10 @@ the east rings' write data inputs; removal and recovery of the reset synchronize
 capacitance limits (the rings' read data outputs drive long wires, and 5,004 pins are over the slew limit at ss);
 clock slew at tt on the leaves of the ring write data registers; the clock insertion and skew limits of the own
 check; 1,246 antenna nets; 273 global-route overflow in the read channels; the double-width trunk rule is left off.
-The ECO round (`flow/eco.tcl`) is meant for the timing, electrical and antenna misses; its first run stopped on a
-buffer removal inside the incremental route, and run r08 records the second. Every miss is listed with its figure
+The ECO round (`flow/eco.tcl`) repaired the routed layout of run r08 down to -0.108 ns of setup before its last
+hold step, +0.051 ns of hold, no router violation and no antenna net, and then stopped at the placement check
+after fill on one tie cell whose padding a new cell took; it wrote no final database, so its result has no
+sign-off run yet. Every miss is listed with its figure
 in [signoff/pending](signoff/pending), and run r08 says what was run and what was not. The locked 12 ns budget of
 the scan ports, which applies in every mode, leaves the clk_sys chains at -0.084 ns in func and capture (design
 review, row D14); it is listed and the limit is not edited.
