@@ -96,6 +96,8 @@ clock tree, global and detailed route, fill, GDS, ECO round and the hand-off vie
 (`THREADS`, default 8). `make signoff` does that, runs the own checks of the final layout (scan shift, four-state
 reset, controller pulses, clock insertion and skew, floorplan targets) and then `signoff run signoff/ctu.toml`; it
 runs outside CI. `signoff run signoff/ctu.toml -D final=6_final` judges the routed layout before the ECO round.
+Until the ECO round finishes (see Status), `make` and `make signoff` stop at it; `make check-clock-tree FINAL=6_final`
+builds the hand-off views of the routed layout and runs the clock tree check on them.
 
 The project needs these tools on the path: `signoff` (the project's sign-off command), OpenROAD and OpenSTA, Yosys,
 Verilator, Icarus Verilog, KLayout, ImageMagick (for the layout pictures) and Python 3, with the sky130A PDK in
