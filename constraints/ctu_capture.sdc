@@ -16,10 +16,10 @@ source [file join $constraints ctu_environment.sdc]
 set ahb_clock scan_clk
 source [file join $constraints ctu_interfaces.sdc]
 
-source [file join $constraints ctu_scan_ports.sdc]
-
-# the test pins keep their budget although case analysis holds them, against scan_clk like the bus
-set_input_delay {*}$ahb_outside -max 12.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$ahb_outside -min 0.0 [get_ports {scan_en test_mode}]
+# scan ports
+# Outside shift the scan ports are static test pins. scan_en is held low, so every scan flop takes its
+# functional input and scan_in reaches no flop, and scan_out carries a chain tail that nothing samples.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
 
 source [file join $constraints ctu_crossings.sdc]

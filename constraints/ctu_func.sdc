@@ -1,6 +1,8 @@
 set constraints [file dirname [file normalize [info script]]]
 
 source [file join $constraints ctu_clocks.sdc]
+# scan_clk clocks only the controllers' scan_clk latches here, since test_mode low keeps it off every root
+source [file join $constraints ctu_scan_clock.sdc]
 
 # functional mode
 # test_mode low puts every domain root on its own clock and the reset synchronizers in the reset paths
@@ -13,10 +15,10 @@ source [file join $constraints ctu_environment.sdc]
 set ahb_clock hclk
 source [file join $constraints ctu_interfaces.sdc]
 
-source [file join $constraints ctu_scan_ports.sdc]
-
-# the test pins keep their budget although case analysis holds them, here against clk_sys for want of scan_clk
-set_input_delay {*}$sys_outside -max 12.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$sys_outside -min 0.0 [get_ports {scan_en test_mode}]
+# scan ports
+# Outside shift the scan ports are static test pins. scan_en is held low, so every scan flop takes its
+# functional input and scan_in reaches no flop, and scan_out carries a chain tail that nothing samples.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
 
 source [file join $constraints ctu_crossings.sdc]

@@ -307,17 +307,44 @@ The power and IR run is not yet run.
      - Raising ``test_mode`` while ``scan_en`` is already high switches a domain root from its functional clock to
        ``scan_clk`` at once and can cut a functional pulse short, below 45% of the period.
      - moderate
-     - None in hardware yet. The test procedure in the integration notes forbids the sequence, so the requirement
-       holds only by procedure.
-     - no test, the pulse simulation raises ``test_mode`` with ``scan_en`` low only
-     - not covered
+     - The root select is ``test_mode & scan_en`` and a latch (``u_scan_ready``, transparent while scan_clk is low)
+       of ``test_mode & scan_en & func_quiet``, where ``func_quiet`` registers that the gate has closed. The select
+       still falls at once and rises only once the gate is closed and scan_clk is low. The hclk test mux keeps its
+       plain select on ``test_mode``, because the 45% rule binds the clock controllers of clk_sys and clk_ro, and a
+       cut hclk pulse only disturbs register bank state that the shift loads on entry and the resets clear on exit.
+     - tests/clock_pulses, row "func to shift, test_mode rises" and the both-pins rows, 200 random phases each, on
+       the RTL and on the controller synthesized alone; the controller of commit 16408fc is kept as a negative case
+       and fails that row (narrowest high phase 0% of the period on clk_sys)
+     - fixed in RTL, covered
    * - D14
      - The locked 12 ns budget of the scan ports applies in every mode. In func and capture a clk_sys chain then has
        13.333 - 0.40 - 12.0 = 0.93 ns between its port and its head or tail flop, less than a scan flop's clock to
        output and one buffer at ss.
      - moderate
-     - Chain heads and tails are the flops nearest their ports. A gate on scan_en at both chain ends would remove
-       the paths in func and capture, and is not in the flow yet.
-     - the sign-off timing run in func and capture
-     - fails in run r10: scan_in to the chain heads -1.964 ns at ss in func and capture, behind the hold delay that
-       shift needs on scan_in; scan_out through its port buffer -0.487 ns (r08 without the buffers: -0.084 ns)
+     - The limit came from the locked limits, not from the design. They now give the scan ports their 12 ns in
+       shift only, against scan_clk. In func and capture the scan ports are static test pins: ``scan_en`` and
+       ``test_mode`` are held by case analysis, and a false path from ``scan_in`` and to ``scan_out`` carries the
+       reason (section Timing constraints of the specification). No gate on the chain ends is added.
+     - the sign-off timing run in every mode (run r11)
+     - constraint changed; run r10 had missed by -1.964 ns (scan_in) and -0.487 ns (scan_out) in func and capture
+   * - M1
+     - The mutant that inverts the read clock at the ``clk1`` pin of one ring macro (ring 4 in the draw) passed
+       every bench run. The bench model of the macro held ``dout1`` from one read to the next, so data read on the
+       wrong edge were still in place at the rising edge where ``read_data`` takes them.
+     - moderate
+     - The bench model now follows the kit's model and its Liberty view, in which ``dout1`` changes on the falling
+       edge of ``clk1``. The output goes unknown 1 ns after every rising edge of ``clk1`` and a read drives it 3 ns
+       after the falling edge, so it is valid only across the next rising edge. On the inverted clock the ring
+       returns unknown data, and the column no longer matches the reference model.
+     - mutants, collision
+     - passes, the mutant is caught in collision (event 1 column 4: count 0, expected 2)
+   * - M2
+     - The mutant that removes the reset of ``stage2_open`` in the accept unit passes every bench run.
+     - minor
+     - None, because no port can show the change in any simulation. ``stage2_open`` is read only through
+       ``push_valid`` and ``lost``, and both are masked by ``stage2_valid``. ``stage2_valid`` is cleared by the same
+       reset and is set only at an edge where ``stage1_valid`` is high, and that edge also loads ``stage2_open``
+       from ``stage1_open``. The reset value is therefore never read, with two-state or four-state values and for a
+       reset pulse of any length or phase.
+     - no test can reach it
+     - survives, listed. The control draw stays above its bar at 19 of 20

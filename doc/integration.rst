@@ -117,9 +117,9 @@ Scan test
 All functional clocks keep running during test. The reset synchronizers are bypassed in test mode, so the three
 reset pins drive the domain resets directly. They must be high during shift and may be pulsed by capture patterns.
 The clock controllers ignore their reset pins while ``test_mode`` is high. ``scan_en`` and ``test_mode`` change only
-while scan_clk is low, and ``scan_en`` only while the clock gates are closed. ``test_mode`` must never rise while
-``scan_en`` is high, because the root mux would then switch to scan_clk before the gate has closed and cut a
-functional pulse short.
+while scan_clk is low, and ``scan_en`` only while the clock gates are closed. ``test_mode`` may rise with ``scan_en``
+low or already high. Each controller hands its root to scan_clk only once its gate has closed, so scan_clk must stay
+low until then.
 
 .. list-table:: Test sequence
    :header-rows: 1
@@ -129,8 +129,8 @@ functional pulse short.
      - action
      - timing
    * - enter
-     - with scan_clk and ``scan_en`` low, raise ``test_mode``
-     - at least three periods of each functional clock (48 ns on clk_ro) before ``scan_en`` rises
+     - with scan_clk low, raise ``test_mode``, with ``scan_en`` low or high
+     - at least four periods of each functional clock (64 ns on clk_ro) before the first scan_clk edge
    * - shift
      - with scan_clk low, raise ``scan_en``, then shift each chain at 25 MHz
      - first scan_clk edge at least 40 ns after ``scan_en`` rises
@@ -148,8 +148,12 @@ functional pulse short.
        capture pulses with ``scan_en`` low, then apply all three resets
      - at least three periods of each functional clock, then at least 160 ns of reset
 
-Three functional periods let ``test_mode`` pass the controllers' two-flop synchronizers and the gate latch. The six
-periods of the capture step cover the synchronizer on ``scan_en``, the two pulses and the closing of the gate.
+Four functional periods let ``test_mode`` pass the controllers' two-flop synchronizers and close the gates, after
+which the roots pass to scan_clk. The six periods of the capture step cover the synchronizer on ``scan_en``, the two
+pulses and the closing of the gate, so the roots return to scan_clk as soon as ``scan_en`` rises. The controllers
+rely on these times. A capture step shorter than six periods, or ``test_mode`` low for less than three periods
+between an exit and the next entry, can open a gate while its root is on scan_clk. The root then falls back to the
+gated clock after that pulse has begun, which cuts it short.
 
 The hclk test mux is a plain mux on ``test_mode``. A ``test_mode`` change while hclk is high can cut an hclk pulse
 short and leave the hclk domain in an undefined state. On entry the shift loads that state, and on exit the resets

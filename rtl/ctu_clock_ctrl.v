@@ -62,10 +62,9 @@ module ctu_clock_ctrl (
     end
   end
 
-  // gate and root mux
+  // functional gate
   wire gate_enable;
   wire gated_clk;
-  wire root_select;
 
   assign gate_enable = ~test_mode_sync | (pulses_left != 2'd0);
 
@@ -76,9 +75,34 @@ module ctu_clock_ctrl (
     .gclk        (gated_clk)
   );
 
-  // scan_en may change only while scan_clk is low and the gate is closed,
-  // so a plain mux switches without a short pulse
-  assign root_select = test_mode & scan_en;
+  // func_quiet high means that the gate latch held its enable low through the last low phase, so the
+  // gated clock is low and stays low for as long as gate_enable stays low
+  reg func_quiet;
+
+  always @(posedge clk or negedge control_rst_n) begin
+    if (!control_rst_n) begin
+      func_quiet <= 1'b0;
+    end else begin
+      func_quiet <= ~gate_enable;
+    end
+  end
+
+  // root mux
+  // the select falls with either test pin while the gate is closed, and rises only through the latch once
+  // the gate has closed and while scan_clk is low, so that no functional or scan_clk pulse is cut
+  wire scan_request;
+  wire scan_ready;
+  wire root_select;
+
+  assign scan_request = test_mode & scan_en & func_quiet;
+
+  sky130_fd_sc_hd__dlxtn_1 u_scan_ready (
+    .D      (scan_request),
+    .GATE_N (scan_clk),
+    .Q      (scan_ready)
+  );
+
+  assign root_select = test_mode & scan_en & scan_ready;
 
   ctu_clock_mux u_mux (
     .clk0    (gated_clk),

@@ -38,7 +38,7 @@ signoff_step() {
 step model python3 model/test_model.py
 step cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
 step function signoff_step build/ci/function.out signoff/ctu.toml --only lock,design,bench,coverage,mutants -j "$THREADS"
-step clock_pulses tests/clock_pulses/run.sh
+step clock_pulses tests/clock_pulses/run.sh all
 step reset_xcheck tests/reset_xcheck/run.sh
 step flow make ci-flow THREADS="$THREADS"
 step floorplan_negative make check-floorplan-negative THREADS="$THREADS"

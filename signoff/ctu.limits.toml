@@ -101,13 +101,15 @@ name = ["hrdata*", "hreadyout", "hresp"]
 modes = ["func", "capture"]
 output_ns = [0.0, 18.0]
 
-# scan ports
+# scan ports, in shift against scan_clk; in func and capture they are static test pins
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["shift"]
 input_ns = [0.0, 12.0]
 
 [[timing.port]]
 name = ["scan_out*"]
+modes = ["shift"]
 output_ns = [0.0, 12.0]
 
 # every port in shift, against scan_clk
@@ -136,3 +138,8 @@ max = 19
 figure = "trigger_latency_spread"
 value = "bench_trigger_latency_max - bench_trigger_latency_min"
 max = 0
+
+# outline fixed at RTL freeze: 1.3:1 at 46% of the synthesized cell and macro area
+[[goal]]
+figure = "die_area_um2"
+max = 5990000

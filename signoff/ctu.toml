@@ -60,6 +60,13 @@ modes = ["shift"]
 period_ns = 16.0
 uncertainty_ns = [0.05, 0.48]
 
+# scan_clk is defined in func too, where it clocks only the clock controllers' scan_clk latches
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.20]
+
 [[timing.macro_pin]]
 name = ["*u_sram/addr0", "*u_sram/addr1", "*u_sram/wmask0"]
 reason = "the macro view limits these inputs to 0.04 ns, below the output slew of any cell, so they are held to the 0.5 ns slew limit of the constraints, which the view also gives the other macro inputs"
@@ -90,6 +97,14 @@ scheme = "other"
 from = ["rst_sys_n", "rst_ro_n", "hresetn"]
 modes = ["capture"]
 reason = "test_mode bypasses the reset synchronizers so that the scan pattern drives the resets, and the pattern holds them steady around the capture pulses"
+
+# clock controllers
+[[crossing]]
+scheme = "static"
+from = ["u_clocks/u_clkctl_*/func_quiet_reg"]
+to = ["u_clocks/u_clkctl_*/u_scan_ready"]
+modes = ["shift"]
+reason = "func_quiet changes only when a controller's gate opens or closes at a mode change, which the test procedure makes with scan_clk held low, and it stays high through shift; in func and capture the latch input is held low by the test pins"
 
 # configuration transfer and status snapshot
 [[crossing]]
