@@ -48,10 +48,16 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
-  // read data changes 3 ns after the falling edge
+  // outputs go unknown 1 ns after every rising edge, read or not, and a read drives them 3 ns after the
+  // falling edge. the data are thus valid only across the next rising edge, so a flop on the wrong edge of
+  // the read clock takes unknown data.
+  always @(posedge clk0) dout0 <= #1 32'bx;
+
   always @(negedge clk0) begin
     if (!csb0_reg && web0_reg) dout0 <= #3 mem[addr0_reg];
   end
+
+  always @(posedge clk1) dout1 <= #1 32'bx;
 
   always @(negedge clk1) begin
     if (!csb1_reg) dout1 <= #3 mem[addr1_reg];
