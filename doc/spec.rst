@@ -482,7 +482,7 @@ Clocks and modes
      - domain
    * - clk_sys
      - 13.333 ns
-     - south edge, board clock pin
+     - west edge at mid-height, board clock pin
      - 0.40 / 0.05 ns
      - ports, trigger datapath, ring writes, accept unit
    * - clk_ro
@@ -537,25 +537,63 @@ Clock controllers
 -----------------
 
 A controller sits at the root of clk_sys (``u_clkctl_sys``) and of clk_ro (``u_clkctl_ro``). Each is a latch-based
-clock gate (``u_gate``) on the functional clock followed by a mux (``u_mux``) whose other input is scan_clk and
-whose select is ``test_mode & scan_en``. The functional clock passes exactly one gate and one mux. In func the gate
-is always open. In capture the gate opens for exactly two functional periods after ``scan_en`` falls, as seen
-through a synchronizer in the functional clock, which gives two full-period pulses (launch and capture) per request.
-The first capture pulse comes at the third or fourth functional edge after ``scan_en`` falls. ``test_mode`` reaches
-the gate enable through a synchronizer in the functional clock and changes the gate without glitches. The gate's
-test-enable input is tied to 0.
+clock gate (``u_gate``) on the functional clock followed by a mux (``u_mux``) whose other input is scan_clk. The
+functional clock passes exactly one gate and one mux. In func the gate is always open. In capture the gate opens for
+exactly two functional periods after ``scan_en`` falls, as seen through a synchronizer in the functional clock, which
+gives two full-period pulses (launch and capture) per request. The first capture pulse comes at the third or fourth
+functional edge after ``scan_en`` falls. ``test_mode`` reaches the gate enable through a synchronizer in the
+functional clock and changes the gate without glitches. The gate's test-enable input is tied to 0.
+
+.. list-table:: Controller state
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - register
+     - clock
+     - function
+   * - ``u_test_mode_sync``, ``u_scan_en_sync``
+     - functional
+     - two-flop synchronizers of the test pins
+   * - ``scan_en_last``
+     - functional
+     - synchronized ``scan_en`` one period later, for its falling edge
+   * - ``pulses_left``
+     - functional
+     - capture periods still to pass the gate
+   * - ``func_quiet``
+     - functional
+     - registered inverse of the gate enable. High once the gate latch has held the gate closed through a whole
+       low phase, so the gated clock stays low while the enable stays low.
+   * - ``u_scan_ready``
+     - scan_clk, transparent low
+     - ``test_mode & scan_en & func_quiet``, a ``sky130_fd_sc_hd__dlxtn_1`` latch
+
+The mux selects scan_clk when ``test_mode``, ``scan_en`` and ``u_scan_ready`` are all high. The select falls at once
+with either test pin, and the gate is then still closed, because it opens only two synchronizer stages after
+``test_mode`` falls or through the capture count after ``scan_en`` falls. The select rises only through the latch,
+once the gate has closed and while scan_clk is low. A functional pulse is therefore never cut, in whatever order the
+test pins rise (``test_mode`` may rise while ``scan_en`` is already high), and no scan_clk pulse is lost on the
+return from capture to shift, because ``func_quiet`` is high again once the capture pulses are done. In shift the
+select is the latch output, so the shift constraints hold ``u_scan_ready/Q`` at 1 by case analysis. In func and
+capture one of the test pins holds the select at 0. ``func_quiet`` crosses into the latch only at a mode change, with
+scan_clk held low, and holds still through shift.
 
 The controller's flops run on the raw functional clock, ahead of the mux, and are reset by their domain's pin
 (rst_sys_n or rst_ro_n). The reset is masked while ``test_mode`` is high, so that scan patterns that pulse the reset
 pins cannot open the gate during capture. The reset state is functional mode with the gate open, so the clock runs
-through the root during a reset.
+through the root during a reset. The latch has no reset. Either test pin low clears it while scan_clk is low, so the
+root select is known from the first low phase of scan_clk with the pins tied as the power-up order gives.
 
-The mux on ``scan_en`` is a plain mux. A synchronizing glitch-free mux would need scan_clk edges to let go while
-scan_clk is held low in capture, and would give zero or one pulse. Its select may therefore change only while
-scan_clk is low and the gate is closed, and the test procedure in the integration notes, section Scan test, keeps
-that quiet time. No pulse at a root may be narrower than 45% of its period on any mode change. The hclk test mux
-(``u_hclk_mux``) selects scan_clk whenever ``test_mode`` is high. The window-sum clock gates in the trigger datapath
-take ``scan_en`` as their test enable.
+The mux is a plain mux. A synchronizing glitch-free mux would need scan_clk edges to let go while scan_clk is held
+low in capture, and would give zero or one pulse. The latch needs none, since scan_clk is low whenever the select
+changes. The test pins may therefore change only while scan_clk is low, and ``scan_en`` in test mode only while the
+gate is closed, and the test procedure in the integration notes, section Scan test, keeps that quiet time. No pulse at
+a root may be narrower than 45% of its period on any mode change.
+
+The hclk test mux (``u_hclk_mux``) selects scan_clk whenever ``test_mode`` is high and has no gate or latch. It is not
+a clock controller, and a cut hclk pulse on a ``test_mode`` change only leaves the register bank in a state that the
+first shift loads on entry and the resets clear on exit. The window-sum clock gates in the trigger datapath take
+``scan_en`` as their test enable.
 
 Resets
 ======
@@ -690,17 +728,22 @@ Timing constraints
 The constraints are written per mode (func, shift, capture) and for the flow. The flow constraints leave
 ``test_mode`` and ``scan_en`` free, so that scan_clk reaches every flop beside its functional clock and shift paths
 are repaired for hold too. There scan_clk and the functional clocks are logically exclusive groups, because they
-share the domain roots behind the test muxes and never clock a flop together, and ``scan_en`` and ``test_mode`` are
-timed against scan_clk at 12 ns.
+share the domain roots behind the test muxes and never clock a flop together. The scan ports, ``scan_en`` and
+``test_mode`` are timed against scan_clk at 12 ns, as in shift. The reset pins are bounded at 10 ns and also carry
+their shift budget against scan_clk, so that the flow sees the removal checks of shift, where the resets act on the
+flops directly. Every check of the three sign-off modes is thereby timed and repaired in the flow.
 
 The whole block takes a transition limit of 0.5 ns. The macro view limits ``addr0``, ``addr1`` and ``wmask0`` to
 0.04 ns, which no cell can meet, so these pins are held to 0.5 ns, the limit that the view gives the other macro
 inputs.
 
-Each scan chain is stitched inside one clock domain, so in func and capture its ``scan_in`` and ``scan_out`` ports
-are timed against the clock of the chain's head or tail register, with a 12 ns budget. In func ``scan_en`` and
-``test_mode`` take their 12 ns against clk_sys. A clk_sys chain then leaves 13.333 - 0.40 - 12.0 = 0.93 ns for the
-buffer, wire and setup at the port, so chain heads and tails must be placed next to their ports on the south edge.
+The scan ports have their 12 ns budget in shift only, against scan_clk. In func and capture they are static test
+pins. ``scan_en`` and ``test_mode`` are held by case analysis there, and a false path from ``scan_in`` and to
+``scan_out`` removes the chain ends from timing: with ``scan_en`` low every scan flop takes its functional input, so
+``scan_in`` reaches no flop, and ``scan_out`` carries a chain tail that is sampled only in shift. scan_clk is defined
+in func as well, where it clocks only the two controller latches ``u_scan_ready`` (section Clock controllers). In
+shift the path from each controller's ``func_quiet`` flop into its latch is bounded at 10 ns without a hold check,
+because ``func_quiet`` changes only at a mode change, made while scan_clk is low.
 
 Floorplan
 =========
@@ -710,9 +753,11 @@ Outline
 
 The outline is a rectangle of aspect 1.3:1, wider east-west, at 46% starting utilization. Utilization is the
 synthesized cell area plus the macro area over the core area. One macro measures 683.1 by 416.54 um (0.2845 mm2),
-and the eight take 2.276 mm2. With the cell estimate of about 0.5 mm2 the core is (0.5 + 2.276) / 0.46 = 6.04 mm2,
-2,801 by 2,155 um. The outline is fixed at RTL freeze from the synthesized area by the same rule. The macro field
-does not change with the cell area, and the west band and the channels take up any difference.
+and the eight take 2.276 mm2. The outline was fixed at RTL freeze (commit 16408fc) from that netlist's synthesized
+cell area of 0.4276 mm2: the core is (0.4276 + 2.2763) / 0.46 = 5.881 mm2, 2,765.1 by 2,127.0 um, and with margins
+of 10.12 um east and west and 10.88 um north and south the die is 2,785.3 by 2,148.8 um, 5.985 mm2, under the limit
+of 5.99 mm2. The floorplan stage takes the frozen cell area as a constant, so that a later change of synthesis cannot
+move the outline.
 
 Macro field
 -----------
@@ -725,10 +770,12 @@ The flips make the horizontal channels alternate. Write channels lie below row 0
 3, and open west to the port units. Read channels lie between rows 0 and 1 and between rows 2 and 3, and open east
 to the readout.
 
-The four macros stack to 1,666 um, which leaves about 489 um of the core height for channels. The middle write
-channel takes 160 um, because it serves four macros and carries the trigger word east, and each other channel 80 um.
-Each macro's top edge is placed 0.8 um above a multiple of 6.9 um, which moves a channel by less than 7 um. A
-vertical channel of 60 um separates the macro columns, the spacing that SRAMs in sky130 need to route. The west
+The four macros stack to 1,666.2 um, which leaves 460.9 um of the core height for the five channels. The height is
+shared in proportion to the signal nets that cross the busiest cut of each channel in the routed layout of run r10
+(table below), since the two read channels, at 1:1:2:1:1, carried the most nets per micron and held all of that
+run's global-route overflow. Each macro's top edge is then raised to 0.8 um above a multiple of 6.9 um, which moves
+a channel by less than 7 um. A vertical channel of 60 um separates the macro columns, the spacing that SRAMs in
+sky130 need to route. The west
 macros' ``csb1`` and ``addr1[6:2]`` and the east macros' port 0 control pins face each other across it. The two
 macro columns and this channel take 1,426 um of the width.
 
@@ -736,47 +783,54 @@ The clk_sys trigger logic fills the west band of about 1,000 um. The port units 
 order, the merge network, histogram, window adders and leading-time unit at mid-height in the centre of the band,
 and the register bank under the north pins. The east strip of about 375 um holds the trigger output register, the
 accept unit and the readout sequencer. The trigger word crosses the macro field in the middle write channel. Soft
-placement blockages keep cells out of the channel mouths.
+placement blockages keep cells out of the channels and their mouths, except for a band of four rows beside every
+macro edge that faces a channel. That band holds each ring's 32 read-data capture registers, within a few microns
+of the ``dout1`` pins whose drive allows only about 28 fF, and it leaves free rows next to the pins for repair and ECO
+buffers.
 
-.. list-table:: Channel use (signal nets, ``wmask0`` tied at each macro)
+.. list-table:: Channel heights (signal nets crossing the busiest cut of each channel in the routed layout of run r10)
    :header-rows: 1
-   :widths: 30 12 22 18 18
+   :widths: 26 14 14 14 32
 
    * - channel
-     - width
-     - tracks (met1 + met3)
-     - nets at busiest mouth
-     - share
+     - nets at busiest cut
+     - planned height
+     - placed height
+     - met3 tracks used at that cut in r10, against the placed height
    * - write, below row 0
-     - 80 um
-     - 235 + 118
-     - 82
-     - 23%
+     - 150
+     - 73.9 um
+     - 77.1 um
+     - 72 of 113 (64%)
    * - read, rows 0 and 1
-     - 80 um
-     - 235 + 118
-     - 152
-     - 43%
+     - 186
+     - 91.6 um
+     - 94.1 um
+     - 96 of 138 (70%)
    * - write, rows 1 and 2
-     - 160 um
-     - 471 + 235
-     - 189
-     - 27%
+     - 268
+     - 132.0 um
+     - 128.6 um
+     - 141 of 189 (75%)
    * - read, rows 2 and 3
-     - 80 um
-     - 235 + 118
-     - 152
-     - 43%
+     - 191
+     - 94.1 um
+     - 94.1 um
+     - 93 of 138 (67%)
    * - write, above row 3
-     - 80 um
-     - 235 + 118
-     - 82
-     - 23%
+     - 141
+     - 69.4 um
+     - 67.1 um
+     - 68 of 98 (69%)
    * - vertical, between columns
-     - 60 um
-     - 130 + 65 (met2 + met4)
      - 64
-     - 33%
+     - 60 um
+     - 60 um
+     - met2 and met4 carry it, 130 + 65 tracks
+
+The nets were counted by scripts/channel_demand.py at five cuts across the macro field. In run r10 the read
+channels, at 73.4 and 80.3 um, used up to 89% of their met3 tracks at the east mouth and held all 273 overflow of its
+global route.
 
 A write channel carries 36 nets per macro edge (``din0``, ``addr0[1:0]`` and ``addr1[8:7]``) and the ten port 0
 control nets of each east macro on their way to the vertical channel. A read channel carries 35 nets per macro edge
@@ -795,9 +849,10 @@ Pins
      - pins
      - placement
    * - west
-     - hit columns
-     - 272
-     - ordered by column, column 0 at the south, met3, 7.9 um pitch
+     - hit columns, clk_sys
+     - 273
+     - hit pins ordered by column, column 0 at the south, met3, 7.8 um pitch, with clk_sys at mid-height
+       between columns 3 and 4, level with its controller
    * - east
      - trigger (34), readout with clk_ro and rst_ro_n (37)
      - 71
@@ -807,9 +862,9 @@ Pins
      - 88
      - above the register bank
    * - south
-     - clk_sys, rst_sys_n, time_sync, scan and test
-     - 38
-     - clk_sys below its clock controller
+     - rst_sys_n, time_sync, scan and test
+     - 37
+     - centred below the clk_sys controller
 
 Signals route on met1 to met4. met5 carries power only.
 
@@ -897,7 +952,7 @@ Sizes and margins
      - 2.276 mm2
      -
    * - pins west, east, north, south
-     - 272, 71, 88, 38
+     - 273, 71, 88, 37
      -
    * - busiest channel share
      - 43% (read channels)

@@ -24,7 +24,9 @@ if {[array size ring] != 8} {
 set macro_width [expr {[$sram_master getWidth] / double($dbu)}]
 set macro_height [expr {[$sram_master getHeight] / double($dbu)}]
 
-# outline from the synthesized area
+# outline
+# The outline was fixed at RTL freeze from the synthesized cell area of that netlist (427,555 um2) at 46%
+# utilization and 1.3:1, so that a later change of synthesis cannot move it.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -33,9 +35,9 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_area [expr {8 * $macro_width * $macro_height}]
-set utilization 0.46
+set frozen_cell_area 427555.0
+set core_area [expr {($frozen_cell_area + $macro_area) / 0.46}]
 set aspect 1.3
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 set row_height 2.72
 set site_width 0.46
@@ -73,19 +75,24 @@ set west_x [expr {round(($core_ux - $east_strip - $field_width) / $site_width) *
 set east_x [expr {$west_x + $macro_width + $column_gap}]
 set west_band [expr {$west_x - $core_lx}]
 
-# the core height beside the macros is shared in the ratio 1:1:2:1:1 between the write channel below
-# row 0, the read channel, the middle write channel, the read channel and the write channel above row 3
-set channel [expr {($core_height - 4 * $macro_height) / 6.0}]
-set planned_bottom [list \
-  [expr {$core_ly + $channel}] \
-  [expr {$core_ly + 2 * $channel + $macro_height}] \
-  [expr {$core_ly + 4 * $channel + 2 * $macro_height}] \
-  [expr {$core_ly + 5 * $channel + 3 * $macro_height}]]
+# The core height beside the macros is shared between the five channels, from the south, in proportion
+# to the signal nets that cross the busiest cut of each channel in the routed layout of run r10.
+set channel_nets {150 186 268 191 141}
+set channel_space [expr {$core_height - 4 * $macro_height}]
+set channel_total [tcl::mathop::+ {*}$channel_nets]
+set channels [lmap nets $channel_nets {expr {$channel_space * $nets / double($channel_total)}}]
+set planned_bottom {}
+set bottom $core_ly
+for {set row 0} {$row < 4} {incr row} {
+  set bottom [expr {$bottom + [lindex $channels $row]}]
+  lappend planned_bottom $bottom
+  set bottom [expr {$bottom + $macro_height}]
+}
 
-# each top edge is put 0.8 um above a multiple of 6.9 um, where the macro's pins meet the routing grid
+# each top edge is raised to 0.8 um above a multiple of 6.9 um, where the macro's pins meet the routing grid
 set row_bottom {}
 foreach bottom $planned_bottom {
-  set top [expr {round(($bottom + $macro_height - 0.8) / 6.9) * 6.9 + 0.8}]
+  set top [expr {ceil(($bottom + $macro_height - 0.8) / 6.9) * 6.9 + 0.8}]
   lappend row_bottom [expr {round(($top - $macro_height) * 200) / 200.0}]
 }
 
@@ -110,17 +117,20 @@ foreach column [array names ring] {
     [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]
 }
 
-# the placer fills the channels between the rings with logic, which then blocks the routes that
-# enter them. Soft blockages keep the channels and 30 um of each mouth for wires and repair buffers
+# The placer fills the channels between the rings with logic, which then blocks the routes that
+# enter them. Soft blockages keep the channels and 30 um of each mouth for wires. A band of four rows
+# beside every macro edge that faces a channel stays free of them, for the read-data capture registers
+# and for repair and ECO buffers next to the pins.
 set mouth 30.0
+set band [expr {$halo + 4 * 2.72}]
 set field_lx [expr {$west_x - $mouth}]
 set field_ux [expr {$east_x + $macro_width + $mouth}]
 set channel_boxes [list \
-  [list $field_lx $core_ly $field_ux [lindex $row_bottom 0]] \
-  [list $field_lx [expr {[lindex $row_bottom 0] + $macro_height}] $field_ux [lindex $row_bottom 1]] \
-  [list $field_lx [expr {[lindex $row_bottom 1] + $macro_height}] $field_ux [lindex $row_bottom 2]] \
-  [list $field_lx [expr {[lindex $row_bottom 2] + $macro_height}] $field_ux [lindex $row_bottom 3]] \
-  [list $field_lx [expr {[lindex $row_bottom 3] + $macro_height}] $field_ux $core_uy] \
+  [list $field_lx $core_ly $field_ux [expr {[lindex $row_bottom 0] - $band}]] \
+  [list $field_lx [expr {[lindex $row_bottom 0] + $macro_height + $band}] $field_ux [expr {[lindex $row_bottom 1] - $band}]] \
+  [list $field_lx [expr {[lindex $row_bottom 1] + $macro_height + $band}] $field_ux [expr {[lindex $row_bottom 2] - $band}]] \
+  [list $field_lx [expr {[lindex $row_bottom 2] + $macro_height + $band}] $field_ux [expr {[lindex $row_bottom 3] - $band}]] \
+  [list $field_lx [expr {[lindex $row_bottom 3] + $macro_height + $band}] $field_ux $core_uy] \
   [list [expr {$west_x + $macro_width}] $core_ly $east_x $core_uy]]
 foreach box $channel_boxes {
   lassign $box lx ly ux uy
@@ -224,15 +234,21 @@ proc spread {names centre pitch} {
   return $positions
 }
 
-# west, hit columns in column order from the south
-set band [expr {$core_height / 8}]
+# west, hit columns in column order from the south, with clk_sys at mid-height between columns 3 and 4
+# beside the clk_sys controller, whose place is the centroid of the clk_sys sinks
+set column_band [expr {$core_height / 8}]
+set clock_gap 8.0
 for {set column 0} {$column < 8} {incr column} {
   set names {}
   for {set bit 0} {$bit < 32} {incr bit} {
     lappend names "hit_data\[[expr {32 * $column + $bit}]\]"
   }
   lappend names "hit_valid\[$column\]" "hit_ready\[$column\]"
-  place_edge_pins west $names [spread $names [expr {$core_ly + ($column + 0.5) * $band}] [expr {$band / [llength $names]}]]
+  set centre [expr {$core_ly + ($column + 0.5) * $column_band + ($column < 4 ? -$clock_gap : $clock_gap)}]
+  place_edge_pins west $names [spread $names $centre [expr {$column_band / [llength $names]}]]
+  if {$column == 3} {
+    place_edge_pins west clk_sys [list $clk_sys_y]
+  }
 }
 
 # east, readout facing the lower read channel and trigger facing the middle write channel
@@ -248,13 +264,9 @@ set names [concat hclk hresetn hsel hready [bus htrans 1] hwrite [bus hsize 2] [
   [bus hwdata 31] [bus hrdata 31] hreadyout hresp]
 place_edge_pins north $names [spread $names [expr {$core_lx + $west_band / 2}] [expr {($west_band - 40) / [llength $names]}]]
 
-# south, clk_sys below the planned controller with the other clock, reset and test pins beside it
-set before [concat [bus scan_in 15] scan_clk scan_en test_mode time_sync rst_sys_n]
-set after [bus scan_out 15]
-set names [concat $before clk_sys $after]
-set positions [spread $names $clk_sys_x 8.0]
-set shift [expr {$clk_sys_x - [lindex $positions [llength $before]]}]
-place_edge_pins south $names [lmap position $positions {expr {$position + $shift}}]
+# south, scan, test, reset and time mark pins below the clk_sys controller
+set names [concat [bus scan_in 15] scan_clk scan_en test_mode time_sync rst_sys_n [bus scan_out 15]]
+place_edge_pins south $names [spread $names $clk_sys_x 8.0]
 close $pin_order
 
 foreach bterm [$block getBTerms] {
@@ -286,7 +298,11 @@ puts $report [format "core                    %8.2f x %8.2f um" $core_width $cor
 puts $report [format "aspect                  %10.3f" [expr {$core_width / $core_height}]]
 puts $report [format "utilization             %10.2f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "west band               %10.2f um" $west_band]
-puts $report [format "channel unit            %10.2f um" $channel]
+foreach row {0 1 2 3 4} {
+  set south [expr {$row ? [lindex $row_bottom [expr {$row - 1}]] + $macro_height : $core_ly}]
+  set north [expr {$row < 4 ? [lindex $row_bottom $row] : $core_uy}]
+  puts $report [format "channel %d                 %8.2f um (planned %.2f)" $row [expr {$north - $south}] [lindex $channels $row]]
+}
 foreach row {0 1 2 3} {
   puts $report [format "row %d bottom            %10.3f um" $row [lindex $row_bottom $row]]
 }

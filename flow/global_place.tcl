@@ -32,7 +32,7 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 # fences for this step only (flow/regions.tcl): the east logic over the east strip, the rest over the
-# west band, each ending 30 um short of the ring field
+# west band, each ending 30 um short of the ring field, and the read-data registers beside their rings
 source flow/regions.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -7,7 +7,8 @@
 #
 # Global placement therefore runs with two fences: the east logic in a region over the east strip and
 # the rest in a region over the west band, both ending 30 um short of the ring field, whose channels
-# keep the mouths that the floorplan's soft blockages give them. The netlist is flat, so only registers
+# keep the mouths that the floorplan's soft blockages give them. The read-data capture registers stand
+# beside their rings' dout1 pins, whose drive allows only a short wire, and are held there meanwhile. The netlist is flat, so only registers
 # carry their unit's name. The east group takes
 #  - the registers clocked by clk_ro (readout sequencer, read side of the rings and of the accept queue),
 #  - the registers of the accept unit and the accept queue, the push registers and the trigger output
@@ -144,6 +145,40 @@ proc add_fences {block west_box east_box} {
 
   puts "east strip group: $seeds registers named, [dict size $member] cells after $rounds rounds"
 
+  # read-data capture registers beside their ring's dout1 pins
+  # Each capture register is put in the first row outside the halo of its ring's dout1 edge, centred under its
+  # own pin, and held there through global placement, so that the macro output drives a few microns of wire.
+  set halo [expr {10 * $dbu}]
+  set row_height [expr {round(2.72 * $dbu)}]
+  set core_ly [[$block getCoreArea] yMin]
+  set ::pinned_registers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {g_ring\\?\[(\d+)\\?\]} [$inst getName] -> column]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![regexp {^dout1\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit] || [$iterm getNet] eq "NULL"} continue
+      lassign [$iterm getAvgXY] valid x y
+      if {$y > ([$box yMin] + [$box yMax]) / 2} {
+        set row_y [expr {$core_ly + int(ceil(double([$box yMax] + $halo - $core_ly) / $row_height)) * $row_height}]
+      } else {
+        set row_y [expr {$core_ly + int(floor(double([$box yMin] - $halo - $core_ly) / $row_height) - 1) * $row_height}]
+      }
+      set register [$block findInst "u_store\\/g_ring\\\[$column\\\].u_ring\\/read_data\\\[$bit\\\]_reg"]
+      if {$register eq "NULL"} {
+        error "no read-data register for dout1\[$bit\] of ring $column"
+      }
+      set width [[$register getMaster] getWidth]
+      $register setLocation [expr {$x - $width / 2}] $row_y
+      $register setPlacementStatus FIRM
+      lappend ::pinned_registers $register
+      if {[dict exists $member [$register getName]]} { dict unset member [$register getName] }
+    }
+  }
+  if {[llength $::pinned_registers] != 256} {
+    error "[llength $::pinned_registers] read-data registers pinned, expected 256"
+  }
+
   set east {}
   set west {}
   foreach inst [$block getInsts] {
@@ -151,6 +186,7 @@ proc add_fences {block west_box east_box} {
     if {[$master isBlock] || [$inst isFixed] || ![string match CORE* [$master getType]]} continue
     set name [string map {\\ {}} [$inst getName]]
     if {[string match u_clocks/* $name] || [string match */transport_* $name]} continue
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
     if {[dict exists $member [$inst getName]]} { lappend east $inst } else { lappend west $inst }
   }
   add_region $block east_strip $east_box $east
@@ -158,6 +194,9 @@ proc add_fences {block west_box east_box} {
 }
 
 proc remove_fences {block} {
+  foreach register $::pinned_registers {
+    $register setPlacementStatus PLACED
+  }
   foreach group [$block getGroups] {
     set region [$group getRegion]
     foreach inst [$group getInsts] { $group removeInst $inst }

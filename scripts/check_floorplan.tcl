@@ -114,14 +114,11 @@ if {[array size ring] == 8} {
     lappend channels [um [expr {[lindex $bottoms $row] - [lindex $tops [expr {$row - 1}]]}]]
   }
   lappend channels [um [expr {[$core yMax] - [lindex $tops 3]}]]
-  set middle [lindex $channels 2]
-  foreach index {0 1 3 4} {
+  # heights from the specification's channel table, each within the 6.9 um step of the macro edges
+  foreach index {0 1 2 3 4} planned {73.9 91.6 132.0 94.1 69.4} {
     set height [lindex $channels $index]
-    if {$height < 60.0} {
-      fail [format "channel %d is %.1f um high, expected at least 60 um" $index $height]
-    }
-    if {$middle < 1.7 * $height} {
-      fail [format "middle write channel %.1f um is not about twice channel %d (%.1f um)" $middle $index $height]
+    if {abs($height - $planned) > 7.0} {
+      fail [format "channel %d is %.1f um high, planned %.1f um" $index $height $planned]
     }
   }
   puts [format "channels from the south: %s um" [join [lmap height $channels {format %.1f $height}] " "]]
@@ -169,10 +166,10 @@ foreach column [array names ring] {
 # pin sides
 proc expected_edge {name} {
   switch -regexp -- $name {
-    {^hit_} { return west }
+    {^(hit_|clk_sys$)} { return west }
     {^(trig_|ro_|clk_ro$|rst_ro_n$)} { return east }
     {^(hclk|hresetn|hsel|haddr|hwrite|htrans|hsize|hready|hwdata|hrdata|hreadyout|hresp)(\[|$)} { return north }
-    {^(clk_sys|rst_sys_n|time_sync|scan_clk|scan_en|test_mode|scan_in|scan_out)(\[|$)} { return south }
+    {^(rst_sys_n|time_sync|scan_clk|scan_en|test_mode|scan_in|scan_out)(\[|$)} { return south }
   }
   return unknown
 }
@@ -227,12 +224,14 @@ for {set column 0} {$column < 7} {incr column} {
   }
 }
 
-# clk_sys below its controller's planned place
-set planned [odb::dbDoubleProperty_find $block planned_clk_sys_x_um]
-if {$planned ne "NULL" && [info exists position(clk_sys)]} {
-  set offset [expr {abs([um [lindex $position(clk_sys) 0]] - [$planned getValue])}]
+# clk_sys level with its controller's planned place
+set planned [odb::dbDoubleProperty_find $block planned_clk_sys_y_um]
+if {$planned eq "NULL" || ![info exists position(clk_sys)]} {
+  fail "no planned clk_sys controller place or no clk_sys pin"
+} else {
+  set offset [expr {abs([um [lindex $position(clk_sys) 1]] - [$planned getValue])}]
   if {$offset > 10.0} {
-    fail [format "clk_sys pin is %.1f um from the planned controller" $offset]
+    fail [format "clk_sys pin is %.1f um from the level of the planned controller" $offset]
   }
 }
 
