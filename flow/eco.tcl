@@ -82,6 +82,10 @@ foreach bterm $unbuffered {
 }
 puts $report "output port buffers: $index ([lmap bterm $unbuffered {$bterm getName}])"
 
+# The x1 buffers are left out of the repairs. In run r10 repair_design put clkbuf_1 repeaters on nets that cross
+# a ring, legalization moved them up to 195 um to the channel rows, and each then drove up to 850 um of wire at
+# a slew of 3.4 ns.
+set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
 
@@ -120,20 +124,30 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint
 puts $report "hold delay cells at endpoints: $endpoint_delays, not inserted: $endpoint_failures"
 
 # Only new and resized cells may move in legalization, the rest are locked around it.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists master_before($name)]} continue
-  if {$master_before($name) eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_new_cells {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![info exists ::master_before($name)]} continue
+    if {$::master_before($name) eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_new_cells $block
+
+# Repeaters that legalization moved off a ring to a channel row leave longer wires than repair_design planned,
+# so slew and capacitance are repaired once more on the legal places, and the new cells legalized the same way.
+repair_design -slew_margin 10 -cap_margin 10
+legalize_new_cells $block
 check_placement -verbose
+puts $report [format "after the second repair and legalization: %d slew and %d capacitance violations" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # nets whose pins changed or moved lose their wires and are routed again
 set rerouted 0
@@ -230,7 +244,7 @@ proc legalize_with_padding {block names} {
   return $moved
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
   if {![check_antennas -report_file $results/reports/eco_antennas_$round.txt]} break
   if {![repair_antennas -ratio_margin 10]} break
   set violators [padding_violators $block]
