@@ -111,3 +111,4 @@ ci:
 
 # stages after placement
 -include flow/backend.mk
+include flow/timing_checks.mk

@@ -56,29 +56,14 @@ views: $(if $(filter 7_eco,$(FINAL)),eco,gds)
 	$(call stage,views_tt,$(RESULTS)/$(FINAL).odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_tt_025C_1v80.lib,VIEW_CORNER=tt_025C_1v80 VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
 	$(call stage,views_ff,$(RESULTS)/$(FINAL).odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_ff_n40C_1v95.lib,VIEW_CORNER=ff_n40C_1v95 VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
 
-# insertion delay, skew and tree slew at every corner and mode on the hand-off parasitics
+# insertion delay, skew and tree slew at every corner and mode on the hand-off parasitics; each session
+# also judges its figures against lowered limits, which must fail (flow/timing_checks.mk)
 check-clock-tree: views
-	@mkdir -p $(CLOCK_CHECK)
-	@failed=0; \
-	for corner in $(CORNERS); do for mode in $(MODES); do \
-	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_ODB=$(RESULTS)/$(FINAL).odb CHECK_SPEF=$(HANDOFF)/ctu_$$corner.spef \
-	    CHECK_DIR=$(CLOCK_CHECK) $(OPENROAD) scripts/check_clock_tree.tcl > $(CLOCK_CHECK)/$${corner}_$$mode.log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL|(ss|tt|ff)_)' $(CLOCK_CHECK)/$${corner}_$$mode.log; \
-	done; done; \
-	if [ $$failed -ne 0 ]; then echo "check-clock-tree: FAIL"; exit 1; fi; echo "check-clock-tree: PASS"
+	@$(call check_clock_tree,$(CORNERS),$(MODES),check-clock-tree)
 
-# the check must reject the same tree against an insertion limit of 1.0 ns
+# the lowered limits alone, in one session, for a quick look at the check's own rejection
 check-clock-tree-negative: views
-	@mkdir -p $(CLOCK_CHECK)
-	@if CLOCK_INSERTION_MAX_NS=1.0 CHECK_CORNER=ss_100C_1v60 CHECK_MODE=func CHECK_ODB=$(RESULTS)/$(FINAL).odb \
-	    CHECK_SPEF=$(HANDOFF)/ctu_ss_100C_1v60.spef CHECK_DIR=$(CLOCK_CHECK) \
-	    $(OPENROAD) scripts/check_clock_tree.tcl > $(CLOCK_CHECK)/negative.log 2>&1; then \
-	  echo "check-clock-tree-negative: the lowered limit passed"; exit 1; \
-	elif ! grep -q '^FAIL.*insertion' $(CLOCK_CHECK)/negative.log; then \
-	  tail -n 5 $(CLOCK_CHECK)/negative.log; echo "check-clock-tree-negative: the run failed for another reason"; exit 1; \
-	else \
-	  grep '^FAIL' $(CLOCK_CHECK)/negative.log; echo "check-clock-tree-negative: the lowered limit was rejected"; \
-	fi
+	@$(call check_clock_tree,ss_100C_1v60,func,check-clock-tree-negative,lowered)
 
 # feed points of the power grid for the static drop analysis, from the floorplan stage
 # The committed copy signoff/ctu.power.toml is this file; sign-off holds the two equal ([[rebuilt]]).
@@ -95,9 +80,9 @@ power-sources: floorplan
 own-checks: views
 	tests/scan_shift/run.sh $(RESULTS)/$(FINAL).odb $(RESULTS)/scan_chains.txt
 	tests/reset_xcheck/run.sh
-	tests/clock_pulses/run.sh
+	tests/clock_pulses/run.sh all
 	CHECK_ODB=$(RESULTS)/$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl
-	$(MAKE) check-clock-tree check-clock-tree-negative FINAL=$(FINAL)
+	$(MAKE) check-clock-tree FINAL=$(FINAL)
 
 signoff: views power-sources
 	-$(MAKE) own-checks FINAL=$(FINAL)
