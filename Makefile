@@ -22,8 +22,9 @@ export SRAM_LIB := $(KIT)/$(SRAM)_TT_1p8V_25C.lib
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export THREADS HIST_BINS RESULTS SDC
 
-# the flow constraints with every constraint file and the sign-off helper that they source
-SDC_INPUTS = $(SDC) $(filter-out $(SDC),$(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+# the flow constraints with the constraint files and the sign-off helper that they source; the mode
+# constraints of sign-off are not read by the flow and stay out of its stage hashes
+SDC_INPUTS = $(SDC) $(addprefix constraints/,$(shell sed -n 's/^source \[file join \$$constraints \(.*\.sdc\)\]$$/\1/p' $(SDC))) /opt/signoff/sdc.tcl
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -112,3 +113,4 @@ ci:
 # stages after placement
 -include flow/backend.mk
 include flow/timing_checks.mk
+include flow/handoff.mk

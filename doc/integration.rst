@@ -15,7 +15,7 @@ Clocks
      - notes
    * - clk_sys
      - 13.333 ns
-     - south, board clock
+     - west at mid-height, board clock
      - shared with the digitizer columns, which launch the hits on it
    * - clk_ro
      - 16.0 ns
@@ -114,7 +114,8 @@ Neighbours
 Scan test
 =========
 
-All functional clocks keep running during test. The reset synchronizers are bypassed in test mode, so the three
+All functional clocks keep running during test. ``test_mode`` must be low during the first reset after power-up,
+because the controllers take their reset only in functional mode and their latches have no reset. The reset synchronizers are bypassed in test mode, so the three
 reset pins drive the domain resets directly. They must be high during shift and may be pulsed by capture patterns.
 The clock controllers ignore their reset pins while ``test_mode`` is high. ``scan_en`` and ``test_mode`` change only
 while scan_clk is low, and ``scan_en`` only while the clock gates are closed. ``test_mode`` may rise with ``scan_en``
@@ -130,7 +131,7 @@ low until then.
      - timing
    * - enter
      - with scan_clk low, raise ``test_mode``, with ``scan_en`` low or high
-     - at least four periods of each functional clock (64 ns on clk_ro) before the first scan_clk edge
+     - at least five periods of each functional clock (80 ns on clk_ro) before the first scan_clk edge
    * - shift
      - with scan_clk low, raise ``scan_en``, then shift each chain at 25 MHz
      - first scan_clk edge at least 40 ns after ``scan_en`` rises
@@ -149,7 +150,8 @@ low until then.
      - at least three periods of each functional clock, then at least 160 ns of reset
 
 Four functional periods let ``test_mode`` pass the controllers' two-flop synchronizers and close the gates, after
-which the roots pass to scan_clk. The six periods of the capture step cover the synchronizer on ``scan_en``, the two
+which the roots pass to scan_clk. The fifth keeps the first scan_clk edge clear of the controller latch, whose
+input changes just after the fourth edge. The six periods of the capture step cover the synchronizer on ``scan_en``, the two
 pulses and the closing of the gate, so the roots return to scan_clk as soon as ``scan_en`` rises. The controllers
 rely on these times. A capture step shorter than six periods, or ``test_mode`` low for less than three periods
 between an exit and the next entry, can open a gate while its root is on scan_clk. The root then falls back to the
@@ -158,3 +160,77 @@ gated clock after that pulse has begun, which cuts it short.
 The hclk test mux is a plain mux on ``test_mode``. A ``test_mode`` change while hclk is high can cut an hclk pulse
 short and leave the hclk domain in an undefined state. On entry the shift loads that state, and on exit the resets
 clear it.
+
+Hand-off views
+==============
+
+``make views`` writes the hand-off views of the final layout, the ECO round's ``7_eco``, into ``build/ctu/handoff``.
+One OpenROAD session writes the abstract, the netlists and the constraints, and one session for each corner writes
+its parasitics and timing model. Every view begins with a comment line that says it is generated and from which
+database. The GDS, which has no comment record, is ``build/ctu/7_eco.gds`` from the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``7_eco.gds``
+     - the final layout with the cell and ring layouts merged in
+   * - abstract
+     - ``ctu.lef``
+     - every signal pin as one rectangle on its edge (met3 on the west and east edges, met2 on the north and south
+       edges), VDD and VSS as the met5 strap ends on the west and east edges, and obstructions over the whole
+       outline on every layer from li1 to met5
+   * - netlist
+     - ``ctu.v``
+     - without supply pins, fill and tap cells left out
+   * - netlist with supplies
+     - ``ctu_power.v``
+     - with the VDD and VSS ports and every cell's supply pins, fill cells left out
+   * - parasitics
+     - ``ctu_ss_100C_1v60.spef``, ``ctu_tt_025C_1v80.spef``, ``ctu_ff_n40C_1v95.spef``
+     - extracted with the kit's maximum, nominal and minimum rules
+   * - timing model
+     - ``ctu_ss_100C_1v60.lib``, ``ctu_tt_025C_1v80.lib``, ``ctu_ff_n40C_1v95.lib``
+     - functional mode, one corner per session
+   * - constraints
+     - ``ctu_func.sdc``, ``ctu_shift.sdc``, ``ctu_capture.sdc`` and the files that they source
+     - copies of the signed-off constraints
+   * - pin order
+     - ``pin_order.txt``
+     - the floorplan stage's list in placement order
+
+The committed pin table is the document Pin order, which ``make pin-table`` writes from the final database. CI
+compares it with the placed database (``make check-pin-order``), so a change of the pin placement fails there until
+the table is written again.
+
+The port budgets of the constraints count from the mean clock arrival at the block's registers, which the sign-off
+SDC helper measures when the constraints are read. The interfaces file sources that helper from the sign-off
+installation, so the copies can only be read where it is installed.
+
+Timing model
+------------
+
+The model is written from the func constraints with propagated clocks and a source latency of zero, so its arcs hold
+the block's own insertion delay. The driving cell of the constraints is left out, because the model would otherwise
+count a buf_2 driver into every clock arc, and the integrator's own cells drive the pins. The scan ports and the test
+pins have no arcs, since the func constraints hold ``scan_en`` and ``test_mode`` low.
+
+``make check-views`` reads the views back as an integrator does. It links a wrapper that drives every input of the
+block through a buf_2, checks every port of the netlist against the abstract, the model and the document Pin order,
+and times the wrapper at each corner with the func budgets. The port slacks are compared with a flat analysis of
+the final netlist with its parasitics and must agree within 50 ps. The model fails that comparison on the r10 layout
+(run record Hand-off views read back on run r10), for three reasons that an integrator must allow for:
+
+* The model has no on-chip variation. Against the flat analysis with the 5% derates of the sign-off environment it
+  is optimistic by up to 0.47 ns at ss, 0.26 ns at tt and 0.18 ns at ff.
+* Each clock-to-output arc has one delay, taken from the longest path, so hold at an output whose shortest path is
+  much shorter is optimistic, by up to 6.9 ns on ``hrdata`` at ss.
+* The reset pins are bounded to 10 ns with the clock latency ignored, which a setup arc cannot carry. The model is
+  optimistic there by up to 3.1 ns.
+
+Until this is resolved, hold at the outputs and the reset timing must be taken from the flat netlist with its
+parasitics, and setup through the model needs the margins above.

@@ -5,11 +5,13 @@ Matadi-CTU interface specification
 Ports
 =====
 
-Hits enter on the west edge, trigger and readout leave on the east edge, the AHB-Lite slave sits on the north edge
-and clock, reset, time and test pins are on the south edge. Port budgets are external delays counted from the mean
-clock arrival at the port registers. Each input is driven by ``sky130_fd_sc_hd__buf_2`` and each output drives
-20 fF. In shift mode every port is timed at 12 ns against scan_clk. The scan ports of a clk_sys chain leave
-0.93 ns inside the block (specification, section Timing constraints).
+Hits enter on the west edge with clk_sys at mid-height among them, trigger and readout leave on the east edge, the
+AHB-Lite slave sits on the north edge, and the reset, time and test pins are on the south edge. Port budgets are
+external delays counted from the mean clock arrival at the port registers. Each input is driven by
+``sky130_fd_sc_hd__buf_2`` and each output drives 20 fF. In shift mode every port is timed at 12 ns against
+scan_clk. In func and capture the scan ports are static test pins and are not timed (specification, section
+Timing constraints).
+The edge, layer and position of every pin are listed in the generated document Pin order.
 
 .. list-table:: Ports by edge
    :header-rows: 1
@@ -111,7 +113,7 @@ clock arrival at the port registers. Each input is driven by ``sky130_fd_sc_hd__
      - 32, 1, 1
      - hclk
      - output 18 ns
-   * - south
+   * - west
      - ``clk_sys``
      - in
      - 1
@@ -139,20 +141,20 @@ clock arrival at the port registers. Each input is driven by ``sky130_fd_sc_hd__
      - ``scan_en``, ``test_mode``
      - in
      - 1, 1
-     - clk_sys in func, scan_clk otherwise
-     - input 12 ns
+     - scan_clk in shift, held by case analysis in func and capture
+     - input 12 ns in shift
    * - south
      - ``scan_in``
      - in
      - 16
-     - chain head's clock, scan_clk in shift
-     - input 12 ns
+     - scan_clk in shift, static in func and capture
+     - input 12 ns in shift
    * - south
      - ``scan_out``
      - out
      - 16
-     - chain tail's clock, scan_clk in shift
-     - output 12 ns, tied low until the chains are stitched
+     - scan_clk in shift, static in func and capture
+     - output 12 ns in shift, tied low until the chains are stitched
 
 Test modes at the ports
 =======================

@@ -77,12 +77,19 @@ power-sources: floorplan
 # every result from the committed files to GDS and the hand-off views, the own checks of the final
 # layout, and the whole sign-off run (outside CI)
 .PHONY: power-sources signoff own-checks
+# every own check runs whatever the others give, and the target fails if any of them failed
 own-checks: views
-	tests/scan_shift/run.sh $(RESULTS)/$(FINAL).odb $(RESULTS)/scan_chains.txt
-	tests/reset_xcheck/run.sh
-	tests/clock_pulses/run.sh all
-	CHECK_ODB=$(RESULTS)/$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl
-	$(MAKE) check-clock-tree FINAL=$(FINAL)
+	@failed=; \
+	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	run scan_shift tests/scan_shift/run.sh $(RESULTS)/$(FINAL).odb $(RESULTS)/scan_chains.txt; \
+	run reset_xcheck tests/reset_xcheck/run.sh; \
+	run clock_pulses tests/clock_pulses/run.sh all; \
+	run floorplan env CHECK_ODB=$(RESULTS)/$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl; \
+	run pin_order $(MAKE) check-pin-order PIN_ODB=$(RESULTS)/$(FINAL).odb; \
+	run clock_tree $(MAKE) check-clock-tree FINAL=$(FINAL); \
+	run views $(MAKE) check-views FINAL=$(FINAL); \
+	run views_negative $(MAKE) check-views-negative FINAL=$(FINAL); \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; echo "own-checks: PASS"
 
 signoff: views power-sources
 	-$(MAKE) own-checks FINAL=$(FINAL)

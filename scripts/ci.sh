@@ -42,6 +42,8 @@ step clock_pulses tests/clock_pulses/run.sh all
 step reset_xcheck tests/reset_xcheck/run.sh
 step flow make ci-flow THREADS="$THREADS"
 step floorplan_negative make check-floorplan-negative THREADS="$THREADS"
+step pin_order make check-pin-order THREADS="$THREADS"
+step pin_order_negative make check-pin-order-negative THREADS="$THREADS"
 step scan_shift make scan-shift THREADS="$THREADS"
 step early signoff_step build/ci/early.out signoff/ctu.toml --early build/ctu/3_place.odb
 
