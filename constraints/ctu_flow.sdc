@@ -22,7 +22,9 @@ set_output_delay {*}$shift_outside -max 12.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # reset pins in shift, where they act on the flops in step with scan_clk and are removal-checked
-set_input_delay {*}$shift_outside -max 12.0 [get_ports {rst_sys_n rst_ro_n hresetn}]
+# The late arrival stays at 0, since the 10 ns bound of the reset pins counts from it and is tighter than the
+# shift budget.
+set_input_delay {*}$shift_outside -max 0.0 [get_ports {rst_sys_n rst_ro_n hresetn}]
 set_input_delay {*}$shift_outside -min 0.0 [get_ports {rst_sys_n rst_ro_n hresetn}]
 
 source [file join $constraints ctu_crossings.sdc]

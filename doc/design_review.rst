@@ -6,7 +6,8 @@ The architecture plan was reviewed against the requirements before design work s
 B1 to B5 restate the findings of "Design review of the architecture plan", which covered ordinary operation, limits
 and mode changes, and budgets. Rows S1 to S5 restate "Cases from a second review of the plan". Rows D1 to D10 are
 faults found while the specification was written, and D11 and D12 faults found while the RTL was written and
-tested. Bench runs are named by their ``+test`` argument.
+tested. Rows M1 and M2 are the mutants that survived run r10. Rows R1 to R15 are the findings of a review of the
+changed floorplan, constraints and clock controller, read against the requirements before run r11. Bench runs are named by their ``+test`` argument.
 
 All twelve bench runs (workload, clusters, skew, wrap, config, stale, reset_sys, reset_ro, reset_ahb, resets_min,
 overrun and collision) pass on the RTL at commit ab05161 under
@@ -348,3 +349,117 @@ The power and IR run is not yet run.
        reset pulse of any length or phase.
      - no test can reach it
      - survives, listed. The control draw stays above its bar at 19 of 20
+   * - R1
+     - With only the false paths on the scan ports in func and capture, ``check_setup`` reports the 16 ``scan_in``
+       bits without an input delay, the 16 ``scan_out`` bits without an output delay and 32 unconstrained endpoints
+       (the ``scan_out`` ports and the chain-head ``SCD`` pins), which the sign-off check ``constrained`` rejects.
+     - high
+     - The scan ports keep a nominal delay of 0 ns against clk_sys in func and capture, and the false paths remove
+       them from timing.
+     - sign-off ``constrained`` and ``exceptions`` on run r11
+     - changed
+   * - R2
+     - The controller latch ``u_scan_ready`` is a kit cell instanced in ``ctu_clock_ctrl``, and the sign-off check
+       ``structure`` rejects a latch that is not listed.
+     - high
+     - Both latches are listed under ``[[allow]]`` with their reason. The latch is not put behind a wrapper of its
+       own: the requirements name SRAMs, clock gates and synchronizers, and the latch is one cell of the controller.
+     - sign-off ``structure`` and ``equiv`` on run r11
+     - changed
+   * - R3
+     - The latch adds timing that no constraint treated: in func scan_clk was not defined, so its gate pin had no
+       clock, and in shift ``func_quiet`` reaches the latch input across clocks with no common period.
+     - high
+     - scan_clk is defined in func, where it clocks only the two latches. In shift the ``func_quiet`` to latch path
+       is bounded at 10 ns without a hold check, and sign-off lists it as a static crossing with its reason.
+     - sign-off ``constrained``, ``crossings`` and ``slack`` on run r11
+     - changed
+   * - R4
+     - Four functional periods from ``test_mode`` rising to the first scan_clk edge leave no margin: ``func_quiet``
+       can change about 1 ns after the fourth edge, as the first scan_clk edge closes the latch.
+     - moderate
+     - The test procedure asks for five periods of each functional clock (80 ns on clk_ro).
+     - integration notes, section Scan test; the pulse simulation starts scan_clk after four periods
+     - changed
+   * - R5
+     - The D13 order was not simulated, and the procedure's limits on the capture step (six periods) and on the time
+       between an exit and the next entry (three periods) hold the 45% rule only by procedure.
+     - moderate
+     - The pulse simulation now covers the D13 order and every other transition. The two limits are stated in the
+       integration notes. No negative case just under each limit is simulated yet.
+     - tests/clock_pulses
+     - D13 covered; the limits are not simulated below their values
+   * - R6
+     - The latch has no reset and the controller reset is masked while ``test_mode`` is high, so a reset with
+       ``test_mode`` high leaves the root select unknown.
+     - low
+     - The integration notes ask for ``test_mode`` low during the first reset after power-up. The four-state reset
+       simulation does not yet watch the root select.
+     - tests/reset_xcheck
+     - procedure stated, simulation not extended
+   * - R7
+     - A 12 ns late input delay on the reset pins in the flow constraints, beside their 10 ns bound, fails every
+       reset path by about 9 ns.
+     - moderate
+     - The late delay is 0 ns with its reason. The removal checks of shift stay in the flow.
+     - flow slack against sign-off (``make compare-slack``) on run r11
+     - changed
+   * - R8
+     - In capture the reset pins' hold exception covers scan_clk too, and the integration notes give no timing for
+       reset edges in capture.
+     - low
+     - None yet. The pattern holds the resets steady around the capture pulses, as the reason says.
+     - sign-off removal and recovery in capture on run r11
+     - open
+   * - R9
+     - The move of clk_sys to the west edge was not carried into the integration notes, the interface
+       specification, the section Clock tree or the generated pin table.
+     - moderate
+     - The integration notes and the interface specification give the west edge. The section Clock tree and the
+       pin table are written again from run r11.
+     - own clock tree check and ``make check-pin-order`` on run r11
+     - documents changed, pin table with run r11
+   * - R10
+     - Scan port text in the interface specification, the section Scan and the table Sizes and margins still gave
+       the 12 ns budget in every mode.
+     - low
+     - Written again from the shift-only budget.
+     - documents read
+     - changed
+   * - R11
+     - The table Sizes and margins and the section Power grid kept the planned 2,801 by 2,155 um core and the
+       43% channel share, and the east strip was 375 um in the specification against 350 um in the floorplan.
+     - low
+     - Taken from the frozen outline, the new channel table and the floorplan script.
+     - documents read
+     - changed
+   * - R12
+     - The channel heights come from run r10, where the read-data registers stood in the east strip. The registers
+       now beside the rings bring clock, scan and enable nets into the read channels, and the middle write channel
+       gives 128.6 um where r10 used 141 met3 tracks, 75% of the new height.
+     - moderate
+     - None before the run. Global route of run r11 measures the overflow and use per channel on the new floorplan.
+     - global route of run r11, scripts/channel_demand.py on its routed layout
+     - open
+   * - R13
+     - A fence of 10.88 um from the halo edge holds three whole rows, not four, and the edges facing the vertical
+       channel get no band.
+     - low
+     - The fences were replaced: each capture register is placed under its own ``dout1`` pin in the first whole
+       row outside the halo and held there through global placement. The vertical channel has no rows, and the
+       specification now speaks of the horizontal channels only.
+     - placement of run r11
+     - changed
+   * - R14
+     - The hit columns move 8 um from mid-height to make room for clk_sys, so the lowest and highest hit pins lie in
+       the die margin outside the core's height.
+     - low
+     - Accepted: the pins stand on the die edge, which the margin of 10.88 um leaves inside the die.
+     - floorplan check and detailed route of run r11
+     - accepted
+   * - R15
+     - The rewrite of the section Clock tree was not read in this review.
+     - low
+     - To be read once it is written, against the own clock tree check of run r11.
+     - review of the section
+     - not reviewed

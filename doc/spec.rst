@@ -781,10 +781,10 @@ macro columns and this channel take 1,426 um of the width.
 
 The clk_sys trigger logic fills the west band of about 1,000 um. The port units sit along the west edge in column
 order, the merge network, histogram, window adders and leading-time unit at mid-height in the centre of the band,
-and the register bank under the north pins. The east strip of about 375 um holds the trigger output register, the
+and the register bank under the north pins. The east strip of about 350 um holds the trigger output register, the
 accept unit and the readout sequencer. The trigger word crosses the macro field in the middle write channel. Soft
 placement blockages keep cells out of the channels and their mouths, except for a band of four rows beside every
-macro edge that faces a channel. That band holds each ring's 32 read-data capture registers, within a few microns
+macro edge that faces a horizontal channel. That band holds each ring's 32 read-data capture registers, within a few microns
 of the ``dout1`` pins whose drive allows only about 28 fF, and it leaves free rows next to the pins for repair and ECO
 buffers.
 
@@ -879,7 +879,7 @@ the floorplan script for the sign-off configuration.
 The limit is 3% of the supply per rail, 54 mV at the 1.8 V of the typical corner where the power run is made. Each
 ring is taken at 6 mW, of which 3.8 mW comes from its typical Liberty with both clocks at full rate (13.8 pJ per
 clock edge) and 2.2 mW is added. The eight rings draw 48 mW, 26.7 mA. met5 has 0.0285 ohm per square, so a strap of
-width w across the 2,801 um core, fed at both ends and loaded evenly with a current I, drops
+width w across the 2,765 um core, fed at both ends and loaded evenly with a current I, drops
 ``I * 0.0285 * 2801 / (8 w)`` at its centre. To keep met5 to half the limit, each net needs about 3.7 um of met5
 strap width, summed over its straps, per 10 mA of supply current, and more for the macros, which draw near the
 middle. The total current is taken from the power run on the workload.
@@ -932,7 +932,8 @@ chains, each inside one clock domain (clk_sys, clk_ro or hclk), and none needs a
 among the domains in proportion to their flop counts, with at least one each, and are stitched by location after
 global placement. No chain ends on the first stage of a synchronizer. The clock controllers' flops are left out
 because they run on the raw functional clocks ahead of the mux and cannot shift on scan_clk. The SRAMs are not
-scanned. Chain heads and tails sit next to their ports on the south edge (section Timing constraints).
+scanned. Chain heads and tails sit near their ports on the south edge, and the scan ports are timed in shift only
+(section Timing constraints).
 ``scan_in[15:0]`` and ``scan_out[15:0]`` are declared in the RTL with the outputs tied low until stitching.
 
 Sizes and margins
@@ -945,18 +946,18 @@ Sizes and margins
    * - quantity
      - value
      - margin or limit
-   * - core, at 0.5 mm2 of cells
-     - 2,801 by 2,155 um
-     - 46% utilization
+   * - core, fixed at RTL freeze
+     - 2,765.1 by 2,127.0 um
+     - 46% utilization, die 5.985 mm2 of 5.99
    * - macro area
      - 2.276 mm2
      -
    * - pins west, east, north, south
      - 273, 71, 88, 37
      -
-   * - busiest channel share
-     - 43% (read channels)
-     -
+   * - busiest channel in run r10, met3 at the placed heights
+     - 75% (middle write channel)
+     - read channels 70% and 67%
    * - trigger latency at 80 bins
      - 18 cycles, with the transport stage
      - 1 of 19 spare
@@ -978,9 +979,9 @@ Sizes and margins
    * - window sum
      - at most 192 at 80 bins
      - 8-bit field
-   * - scan port on a clk_sys chain
-     - 12 ns budget
-     - 0.93 ns left for buffer, wire and setup
+   * - scan ports
+     - 12 ns budget in shift against scan_clk
+     - 28 ns of the 40 ns period inside the block
    * - crossing delay
      - 10 ns
      - 3.3 ns below the clk_sys period

@@ -25,6 +25,11 @@ names = ["trig_word[3]"]
 reason = "bit 3 of the trigger word would flag a saturated window sum; no window can reach 256 hits at 80 bins, so the specification reserves it at 0 (section Data formats)"
 
 [[allow]]
+what = "latch"
+names = ["u_clocks/u_clkctl_sys/u_scan_ready", "u_clocks/u_clkctl_ro/u_scan_ready"]
+reason = "each clock controller's latch, transparent while scan_clk is low, releases the root select to scan_clk only once the functional gate has closed, so that a mode change cuts no pulse (specification, section Clock controllers)"
+
+[[allow]]
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the register bank takes a transfer when htrans[1] is high (NONSEQ or SEQ) and treats IDLE and BUSY alike, as the interface specification states for the AHB-Lite slave, so the low bit is not read"

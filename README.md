@@ -81,14 +81,17 @@ The design is one level, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
-The RTL is frozen at commit 16408fc. A later RTL change needs a reason from a report, a review or a failing test,
-recorded in runs/.
+The RTL is frozen at commit 09298e1. It differs from the first freeze (16408fc) only in the clock controller
+(`rtl/ctu_clock_ctrl.v`), whose root select could cut a functional pulse when test_mode rose with scan_en
+already high (design review, row D13; the reason is recorded in [run r11](runs/r11_closure.rst)). A later RTL
+change needs a reason from a report, a review or a failing test, recorded in runs/.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's self-test, regenerates the bench cases and
 compares them with the committed ones, runs `signoff run signoff/ctu.toml --only lock,design,bench,coverage,mutants`,
-the clock controller and four-state reset simulations, the flow through placement with the floorplan check (and its
+the clock controller pulse simulation (every mode transition, on the RTL and on the controller synthesized
+alone), the four-state reset simulation, the flow through placement with the floorplan check (and its
 negative case), the scan shift simulation of the placed database, and `signoff run --early` on it.
 
 `make` rebuilds every result of the flow from the committed files into `build/` (synthesis, floorplan, placement,
@@ -98,7 +101,9 @@ reset, controller pulses, clock insertion and skew, floorplan targets) and then 
 runs outside CI, and goes on to sign-off when an own check fails. `signoff run signoff/ctu.toml -D final=6_final`
 judges the routed layout before the ECO round. The stages rerun when the content of their inputs changes (a hash
 stamp each). `STAMP_ONLY=1` stamps existing results after a change to how the hash is formed. `make place-image` and
-`make congestion-image` draw the placement and the global route's overflow.
+`make congestion-image` draw the placement and the global route's overflow. `make compare-slack` sets the
+final database's slack under the flow constraints and under each mode's beside a sign-off run's figures, and
+`scripts/channel_demand.py` counts the nets that cross each channel of the ring field in a routed DEF.
 
 The project needs these tools on the path: `signoff` (the project's sign-off command), OpenROAD and OpenSTA, Yosys,
 Verilator, Icarus Verilog, KLayout, ImageMagick (for the layout pictures) and Python 3, with the sky130A PDK in
