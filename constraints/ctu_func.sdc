@@ -18,10 +18,9 @@ source [file join $constraints ctu_interfaces.sdc]
 # scan ports
 # Outside shift the scan ports are static test pins. scan_en is held low, so every scan flop takes its
 # functional input and scan_in reaches no flop, and scan_out carries a chain tail that nothing samples. The
-# ports keep a nominal delay against clk_sys so that every port and chain end is constrained, and the false
-# paths take them out of timing.
-set_input_delay {*}$sys_outside 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$sys_outside 0.0 [get_ports {scan_out[*]}]
+# ports keep the delay of their chain's clock, so that every port and chain end is constrained inside one
+# clock, and the false paths take them out of timing.
+source [file join $constraints ctu_scan_ports.sdc]
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
