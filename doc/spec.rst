@@ -770,11 +770,12 @@ The flips make the horizontal channels alternate. Write channels lie below row 0
 3, and open west to the port units. Read channels lie between rows 0 and 1 and between rows 2 and 3, and open east
 to the readout.
 
-The four macros stack to 1,666.2 um, which leaves 460.9 um of the core height for the five channels. The height is
-shared in proportion to the signal nets that cross the busiest cut of each channel in the routed layout of run r10
-(table below), since the two read channels, at 1:1:2:1:1, carried the most nets per micron and held all of that
-run's global-route overflow. Each macro's top edge is then raised to 0.8 um above a multiple of 6.9 um, which moves
-a channel by less than 7 um. A vertical channel of 60 um separates the macro columns, the spacing that SRAMs in
+The four macros stack to 1,666.2 um, which leaves 460.9 um of the core height for the five channels. With the
+read-data registers beside the rings, the read channels carry those registers' outputs east and the middle write
+channel carries the write data of four rings and the trigger word from the west. The height is shared in the ratio
+of the heights at which each channel was seen to route without overflow in the global routes of run r11 (table
+below). Each macro's top edge is then raised to 0.8 um above a multiple of 6.9 um, which moves a channel by less
+than 7 um. A vertical channel of 60 um separates the macro columns, the spacing that SRAMs in
 sky130 need to route. The west
 macros' ``csb1`` and ``addr1[6:2]`` and the east macros' port 0 control pins face each other across it. The two
 macro columns and this channel take 1,426 um of the width.
@@ -788,49 +789,49 @@ macro edge that faces a horizontal channel. That band holds each ring's 32 read-
 of the ``dout1`` pins whose drive allows only about 28 fF, and it leaves free rows next to the pins for repair and ECO
 buffers.
 
-.. list-table:: Channel heights (signal nets crossing the busiest cut of each channel in the routed layout of run r10)
+.. list-table:: Channel heights (global routes of run r11, placement and tree alike)
    :header-rows: 1
-   :widths: 26 14 14 14 32
+   :widths: 24 19 19 19 19
 
    * - channel
-     - nets at busiest cut
-     - planned height
-     - placed height
-     - met3 tracks used at that cut in r10, against the placed height
+     - first try (weights 150, 186, 268, 191, 141)
+     - second try (150, 250, 250, 250, 150)
+     - planned (150, 200, 275, 240, 135)
+     - placed
    * - write, below row 0
-     - 150
-     - 73.9 um
-     - 77.1 um
-     - 72 of 113 (64%)
+     - 77.1 um, clean
+     - 70.2 um, clean
+     - 69.1 um
+     - 70.2 um
    * - read, rows 0 and 1
-     - 186
-     - 91.6 um
+     - 94.1 um, clean
+     - 107.9 um, clean
+     - 92.2 um
      - 94.1 um
-     - 96 of 138 (70%)
    * - write, rows 1 and 2
-     - 268
-     - 132.0 um
+     - 128.6 um, 46 overflow
+     - 107.9 um, overflow over rings 2 and 4 from the west mouth
+     - 126.7 um
      - 128.6 um
-     - 141 of 189 (75%)
    * - read, rows 2 and 3
-     - 191
-     - 94.1 um
-     - 94.1 um
-     - 93 of 138 (67%)
+     - 94.1 um, overflow over rings 5 and 7 from the east half
+     - 114.8 um, clean
+     - 110.6 um
+     - 107.9 um
    * - write, above row 3
-     - 141
-     - 69.4 um
-     - 67.1 um
-     - 68 of 98 (69%)
+     - 67.1 um, clean
+     - 60.2 um, clean
+     - 62.2 um
+     - 60.2 um
    * - vertical, between columns
-     - 64
      - 60 um
      - 60 um
-     - met2 and met4 carry it, 130 + 65 tracks
+     - 60 um
+     - 60 um
 
-The nets were counted by scripts/channel_demand.py at five cuts across the macro field. In run r10 the read
-channels, at 73.4 and 80.3 um, used up to 89% of their met3 tracks at the east mouth and held all 273 overflow of its
-global route.
+The first weights were the nets crossing the busiest cut of each channel in the routed layout of run r10
+(scripts/channel_demand.py), before the read-data registers moved beside the rings. In the upper read channel 234
+nets then crossed its east half in global route, against 191 at the same place in run r10.
 
 A write channel carries 36 nets per macro edge (``din0``, ``addr0[1:0]`` and ``addr1[8:7]``) and the ten port 0
 control nets of each east macro on their way to the vertical channel. A read channel carries 35 nets per macro edge
@@ -887,42 +888,160 @@ middle. The total current is taken from the power run on the workload.
 Clock tree
 ==========
 
-Insertion delay is held at ss_100C_1v60, where it is largest, and measured at every corner and mode. It must not
-exceed 3.5 ns and the skew must not exceed 0.6 ns on clk_sys and clk_ro, controllers included.
+The trees of clk_sys and clk_ro must give at most 3.5 ns of insertion delay and at most 0.6 ns of skew at
+ss_100C_1v60, counted from the clock pin with the controller included, in func and capture. They are measured
+after routing on extracted parasitics by scripts/check_clock_tree.tcl at every corner and mode. The sign-off
+check ``clocks`` holds the slew at every register and macro clock pin to 150 ps at the typical corner, and the
+constraints hold every pin of a tree to 0.5 ns at ss.
 
-The clk_sys controller is placed at the centroid of the clk_sys sinks in the west band, at mid-height, with the
-clk_sys pin on the south edge below it. The feed from the pin up to the controller is about 1.1 mm, and the farthest
-sinks, the trigger output and accept registers in the east strip, lie about 2.1 mm beyond the controller. The trunk
-runs on met3 and met4 at double width and spacing, and the buffer at the pin is its first repeater. At ss a repeated
-clock wire is limited by its buffers. From the cells' Liberty at ss, a ``clkbuf_16`` driving about 350 fF (1.5 mm of
-double-width wire) takes 0.79 ns with a 0.55 ns output slew, which is 0.53 ns/mm, against 0.63 ns/mm at 1 mm
-spacing. The gate and mux, abutted, take 0.35 and 0.37 ns on the rising edge.
+Each domain has its own tree from the root mux of its controller, built by flow/cts.tcl. The tree is planned per
+level from the slow Liberty (``sky130_fd_sc_hd__ss_100C_1v60``) and from the wire parasitics of flow/rc.tcl on
+met4 (0.116 ohm and 0.129 fF per um). Every level is a ``clkbuf_16``, whose delay at ss is about 0.23 ns plus
+1.05 ns per pF of load. Leaves are bounded by diameter (width plus height of their sinks) as well as by count,
+so sparse sinks get small leaves of their own instead of hanging on long leaf nets.
 
-.. list-table:: clk_sys insertion budget at ss
+Pins and controllers
+--------------------
+
+The gate and mux of each controller are moved beside their clock pin, just inside the core, so the pin feed is
+one ``clkbuf_16`` at the pin and a wire of about 20 um. The wrappers' ``sdlclkp_2`` and ``mux2_2`` are swapped
+for ``sdlclkp_4`` and ``mux2_8`` at the clock tree stage, because the x2 cells are too weak for a domain root at
+ss. The controllers' own registers run on the raw clock and are fed from the pin buffer in groups of 150 um,
+each group more than 300 um away on its own repeated wire.
+
+.. list-table:: Clock pins and roots
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 14 30 30 26
+
+   * - clock
+     - pin
+     - root
+     - farthest sinks from the pin
+   * - clk_sys
+     - west edge, y about 1,074 um
+     - ``u_clkctl_sys`` beside the pin
+     - trigger output, queue and accept registers in the east strip, up to 3.6 mm
+   * - clk_ro
+     - east edge, y about 480 um
+     - ``u_clkctl_ro`` beside the pin
+     - read data registers at the ``dout1`` edges of the west rings, up to 2.8 mm
+   * - hclk
+     - north edge
+     - ``u_hclk_mux`` where placement puts it
+     - register bank under the north pins
+
+Levels
+------
+
+.. list-table:: Tree levels, with the delay at ss on the latest clk_sys path
+   :header-rows: 1
+   :widths: 13 24 35 14 14
+
+   * - level
+     - cell and place
+     - drives
+     - planned
+     - estimate
+   * - pin feed
+     - ``clkbuf_16`` at the pin
+     - gate ``CLK`` and the controller register groups, about 20 fF
+     - 0.28 ns
+     - 0.27 ns
+   * - controller
+     - ``sdlclkp_4`` and ``mux2_8``, abutted
+     - mux input, then up to 9 root buffers (about 80 fF)
+     - 0.80 ns
+     - 0.77 ns
+   * - root
+     - ``clkbuf_16`` beside the mux, repeaters at most 1,600 um apart
+     - one repeated wire to one trunk, about 210 fF per hop
+     - 0.51 ns per hop
+     - 0.50 and 0.56 ns
+   * - trunk
+     - ``clkbuf_16`` at the centroid of its branches
+     - up to 8 branches within 1,400 um, about 160 fF
+     - 0.47 ns
+     - 0.54 ns
+   * - branch
+     - ``clkbuf_16`` at the centroid of its leaves
+     - up to 8 leaves within 500 um, about 125 fF
+     - 0.44 ns
+     - 0.46 ns
+   * - leaf
+     - ``clkbuf_16`` at the centroid of its sinks
+     - up to 20 sinks within 160 um, about 70 fF
+     - 0.33 ns
+     - 0.33 ns
+
+The estimates are read from the placed database of the current floorplan on placement parasitics. Every macro
+clock pin (``clk0`` and ``clk1``) has a leaf of its own beside the pin, outside the macro, so no leaf net runs
+along a channel. A cluster of one branch or leaf gets no buffer of its own at the level above. When a domain has
+more than 8 trunks, the 5 farthest root buffers stay on the mux and the others are driven in groups of 6 by one
+more buffer beside the mux. That buffer costs the nearer trunks 0.3 ns, which the balance would add anyway.
+
+The window-sum clock gates (``u_trigger/u_window/g_slot[*].u_gate``) are swapped to ``sdlclkp_4``. Each drives one
+buffer beside it, and that buffer drives the gate's own leaves of up to 24 registers within 300 um. A gate starts from the mux like a trunk,
+because the gate and the buffer behind it take about the time of a trunk and a branch. Note that a gate's
+``CLK`` pin arrives 1.0 to 1.5 ns before its registers, so a skew taken over gate pins and registers together
+cannot fall below that figure.
+
+.. list-table:: clk_sys insertion budget at ss, latest sink before balance
+   :header-rows: 1
+   :widths: 52 16 16 16
 
    * - part
      - budget
+     - planned
      - estimate
-   * - controller (gate and mux)
+   * - pin feed and controller, to the root buffer inputs
      - 1.0 ns
-     - 0.72 ns
-   * - trunk, feed (1.1 mm) and controller to farthest sink (2.1 mm)
-     - 1.7 ns
-     - 1.7 ns at 1.5 mm repeater spacing
-   * - leaf level
+     - 1.08 ns
+     - 1.11 ns
+   * - two root hops to the east trunk (3.1 mm)
+     - 1.0 ns
+     - 1.02 ns
+     - 1.06 ns
+   * - trunk and branch
+     - 1.0 ns
+     - 0.91 ns
+     - 1.00 ns
+   * - leaf and sink wire
      - 0.5 ns
-     - taken at its budget
+     - 0.33 ns
+     - 0.33 ns
    * - total
-     - 3.2 ns
-     - 2.9 ns
+     - 3.5 ns
+     - 3.34 ns
+     - 3.50 ns
 
-The clk_sys budget is therefore met only with repeaters about 1.5 mm apart on the trunk. The clock tree trial on the
-first placed database checks it before the outline is frozen. clk_ro enters on the east edge beside its controller
-in the east strip, and its farthest sinks, the ``clk1`` pins of the west macro column, are about 1.5 mm away. Its
-insertion delay is about 2.1 ns at ss, well inside the limit. The window-sum clock gates and the macros' clock pins
-are balanced with the flops in the same tree.
+The trunk and branch of the east strip carry more wire than planned (slew 0.29 to 0.32 ns at their loads), so
+the latest clk_sys sink meets the limit on the placement estimate with no margin, and the padding of the other
+branches ends 0.07 ns above it. The clk_ro tree has the same levels over at most 2.8 mm, with its latest sink at
+about 3.2 ns.
+
+Balance
+-------
+
+The regions are balanced by the latest sink of each branch, not by a mean. After the tree is built the tree
+stage times it once on placement estimates in functional mode. For every trunk and branch, and for the root
+buffers of the whole domain, the latest sink below each child is compared with the latest of its siblings. An
+earlier child gets delay cells at its input until it is within 0.11 ns. The cells and their delays at ss into
+one tree buffer are ``clkdlybuf4s50_2`` (0.95 ns), ``clkdlybuf4s25_2`` (0.56 ns), ``clkdlybuf4s15_2``
+(0.44 ns) and ``clkbuf_16`` (0.22 ns). Padding below a trunk or branch leaves its latest sink where it was, so
+all levels are padded on the same timing. Two more rounds correct the remainder against the same targets, so a
+child padded past its target raises no other. The skew that remains is the spread of sinks within one child
+(leaf load and wire), about 0.3 ns on clk_ro and 0.57 ns on clk_sys on the estimate.
+
+Routing rule
+------------
+
+The trunk is routed at the default rule. The double-width rule on met3 and met4 was dropped in run r07, where
+global routing did not converge with it, and no run since has shown room for it. Run r10 overflowed in the read
+channels at the default rule, so the rule comes back only once a global route of the taller read channels has
+spare met3 and met4 tracks along the root wires.
+
+hclk and scan_clk use the same levels from ``u_hclk_mux`` and from the scan_clk pin feed, which reaches the
+three root muxes. Their insertion is not a target.
 
 Scan
 ====

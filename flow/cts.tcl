@@ -2,9 +2,10 @@ source flow/corners.tcl
 open_database $results/3_place.odb 0
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set feed_buffer sky130_fd_sc_hd__clkbuf_16
+set tree_buffer sky130_fd_sc_hd__clkbuf_16
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -50,92 +51,315 @@ proc output_net {inst} {
   return NULL
 }
 
-# Repeaters from point from to the pin target, at least every 1,500 um, where a clkbuf_16 still gives
-# under 0.5 ns of slew at the slow corner. With first at 0 the first one stands beside the driver.
-# insert_buffer appends a number to the names it is given, so each new buffer is found from its load.
+# the macros with a margin, to keep tree buffers off them
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc outside_macros {point} {
+  global macro_boxes dbu
+  lassign $point x y
+  set margin [expr {4 * $dbu}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 - $margin || $x >= $x1 + $margin || $y <= $y0 - $margin || $y >= $y1 + $margin} continue
+    set moves [list [list [expr {$x0 - $margin - $x}] 0] [list [expr {$x1 + $margin - $x}] 0] \
+      [list 0 [expr {$y0 - $margin - $y}]] [list 0 [expr {$y1 + $margin - $y}]]]
+    set best [lindex [lsort -real -index 0 [lmap move $moves {list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move}]] 0]
+    set x [expr {$x + [lindex $best 1]}]
+    set y [expr {$y + [lindex $best 2]}]
+  }
+  list $x $y
+}
+
+# a macro clock pin stands at its own edge, every other sink at its cell
+proc sink_point {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [outside_macros [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  center [$iterm getInst]
+}
+
+proc centroid {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 1]}]
+    set sum_y [expr {$sum_y + [lindex $item 2]}]
+  }
+  outside_macros [list [expr {round($sum_x / [llength $items])}] [expr {round($sum_y / [llength $items])}]]
+}
+
+# Repeaters from point from to the pin target, at least every 1,600 um, where a clkbuf_16 still gives
+# under 0.4 ns of slew at the slow corner on the placement estimate. With first at 0 the first one stands
+# beside the driver. insert_buffer appends a number to the names it is given, so each new buffer is found
+# from its load.
 proc repeat_to {target from to first name} {
-  global dbu feed_buffer
-  set hops [expr {max(1, int(ceil([distance $from $to] / (1500.0 * $dbu))))}]
+  global dbu tree_buffer
+  set hops [expr {max(1, int(ceil([distance $from $to] / (1600.0 * $dbu))))}]
   for {set hop [expr {$hops - 1}]} {$hop >= $first} {incr hop -1} {
     set fraction [expr {double($hop) / $hops}]
     set x [expr {round([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}]
     set y [expr {round([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]
     insert_buffer -net [get_nets [[$target getNet] getName]] -load_pins [sta_pins [list $target]] \
-      -buffer_cell $feed_buffer -location [microns [list $x $y]] -buffer_name $name -net_name ${name}_net
+      -buffer_cell $tree_buffer -location [microns [outside_macros [list $x $y]]] -buffer_name $name \
+      -net_name ${name}_net
     set target [[driver [$target getNet]] findITerm A]
   }
   return $target
 }
 
-proc group_by_distance {iterms radius} {
-  set groups {}
-  foreach iterm $iterms {
-    set point [center [$iterm getInst]]
-    set placed 0
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      if {[distance [lindex $groups $i 0] $point] < $radius} {
-        lset groups $i 1 [concat [lindex $groups $i 1] [list $iterm]]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} { lappend groups [list $point [list $iterm]] }
+# Sinks in clusters bounded by diameter (width plus height) and by count, halved at the median across the
+# longer side. Items are lists of an iterm and its point.
+proc clusters {items diameter count} {
+  if {[llength $items] < 2} {
+    return [expr {[llength $items] ? [list $items] : {}}]
   }
-  return $groups
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {([llength $items] <= $count && $width + $height <= $diameter)} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set middle [expr {[llength $sorted] / 2}]
+  concat [clusters [lrange $sorted 0 [expr {$middle - 1}]] $diameter $count] \
+    [clusters [lrange $sorted $middle end] $diameter $count]
 }
 
-# A clock gate or mux input on a feed is driven by the pin buffer or the last repeater itself, which
-# saves a stage ahead of the domain root. Registers, and the roots of a feed that reaches roots more
-# than 500 um apart (scan_clk reaches all three), start with a driver beside the pin buffer, so that no
-# buffer drives the whole star.
+# One buffer per cluster at its centroid, so inside it. Clusters of one item pass through unless every
+# item must get a buffer, as on the leaf level. Returns the items of the level above.
+proc drive_clusters {net items diameter count name every} {
+  global tree_buffer
+  set level {}
+  foreach cluster [clusters $items $diameter $count] {
+    if {[llength $cluster] == 1 && !$every} {
+      lappend level [lindex $cluster 0]
+      continue
+    }
+    set point [centroid $cluster]
+    set loads [lmap item $cluster {lindex $item 0}]
+    insert_buffer -net [get_nets [$net getName]] -load_pins [sta_pins $loads] -buffer_cell $tree_buffer \
+      -location [microns $point] -buffer_name $name -net_name ${name}_net
+    lappend level [list [[driver [[lindex $loads 0] getNet]] findITerm A] {*}$point]
+  }
+  return $level
+}
+
+# register and macro clock pins and clock gate inputs below a tree pin
+proc sinks_below {iterm} {
+  set sinks {}
+  set pending [list [$iterm getInst]]
+  while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    set net [output_net $inst]
+    if {$net eq "NULL"} continue
+    foreach load [clock_inputs $net] {
+      set load_inst [$load getInst]
+      set master [[$load_inst getMaster] getName]
+      if {[string match *sdlclkp* $master]} {
+        lappend sinks $load
+        lappend pending $load_inst
+      } elseif {[regexp {clkbuf|clkdlybuf} $master]} {
+        lappend pending $load_inst
+      } else {
+        lappend sinks $load
+      }
+    }
+  }
+  sta_pins $sinks
+}
+
+proc latest {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+# Delay cells ahead of each earlier branch, until its latest sink is within 0.11 ns of the latest sink of
+# its siblings. The targets are taken once, so that a branch padded past its target raises no other. The
+# figures are the cells' delays at the slow corner into one tree buffer input.
+set pad_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.95 sky130_fd_sc_hd__clkdlybuf4s25_2 0.56
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.44 sky130_fd_sc_hd__clkbuf_16 0.22}
+
+proc balance {groups name} {
+  global pad_cells
+  set branches {}
+  foreach group $groups {
+    lappend branches [lmap child $group {list $child [sinks_below $child]}]
+  }
+  estimate_parasitics -placement
+  set targets [lmap group $branches {tcl::mathfunc::max {*}[lmap branch $group {latest [lindex $branch 1]}]}]
+  for {set round 0} {$round < 3} {incr round} {
+    set padded 0
+    set next {}
+    foreach group $branches target $targets {
+      set updated {}
+      foreach branch $group {
+        lassign $branch child sinks
+        set difference [expr {$target - [latest $sinks]}]
+        foreach {cell delay} $pad_cells {
+          while {$difference >= 0.11 && $delay <= $difference + 0.05} {
+            insert_buffer -net [get_nets [[$child getNet] getName]] -load_pins [sta_pins [list $child]] \
+              -buffer_cell $cell -location [microns [center [$child getInst]]] -buffer_name ${name}_pad \
+              -net_name ${name}_pad_net
+            set child [[driver [$child getNet]] findITerm A]
+            set difference [expr {$difference - $delay}]
+            incr padded
+          }
+        }
+        lappend updated [list $child $sinks]
+      }
+      lappend next $updated
+    }
+    set branches $next
+    puts "$name balance round $round: $padded delay cells"
+    if {!$padded} break
+    estimate_parasitics -placement
+  }
+}
+
+# domain tree
+# Leaves of at most 20 sinks within 160 um (width plus height), with their buffer inside the cluster, keep
+# the clock pin slew near 0.1 ns at the typical corner. Every macro clock pin has a leaf of its own beside
+# it. Branches drive up to 8 leaves within 500 um and trunks up to 8 branches within 1,400 um. A buffer
+# beside the root mux starts a repeated wire to every trunk and every window-sum gate, since a gate and the
+# buffer behind it take about the time of a trunk and a branch. With more than 8 of them the 5 farthest stay
+# on the mux and the others are driven in groups of 6, which costs them nothing that padding would not add.
+proc domain_tree {mux name} {
+  global db dbu
+  set mux_inst [sta::sta_to_db_inst [get_cells $mux]]
+  set mux_point [center $mux_inst]
+  set root [[$mux_inst findITerm X] getNet]
+  set registers {}
+  set macro_pins {}
+  set gates {}
+  foreach iterm [clock_inputs $root] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match *sdlclkp* [$master getName]]} {
+      lappend gates $iterm
+    } elseif {[$master isBlock]} {
+      lappend macro_pins [list $iterm {*}[sink_point $iterm]]
+    } else {
+      lappend registers [list $iterm {*}[sink_point $iterm]]
+    }
+  }
+
+  # window-sum gates, at x4 and beside the buffer that drives their leaves
+  set upper {}
+  foreach gate $gates {
+    set inst [$gate getInst]
+    $inst swapMaster [$db findMaster [string map {sdlclkp_1 sdlclkp_4 sdlclkp_2 sdlclkp_4} [[$inst getMaster] getName]]]
+    set gated [output_net $inst]
+    set items [lmap iterm [clock_inputs $gated] {list $iterm {*}[sink_point $iterm]}]
+    set leaves [drive_clusters $gated $items [expr {300 * $dbu}] 24 ${name}_gated_leaf 1]
+    set point [lrange [lindex [drive_clusters $gated $leaves [expr {10000 * $dbu}] 100 ${name}_gated_root 1] 0] 1 2]
+    $inst setPlacementStatus PLACED
+    $inst setLocation {*}$point
+    lappend upper [list $gate {*}$point]
+  }
+
+  set leaves [drive_clusters $root $registers [expr {160 * $dbu}] 20 ${name}_leaf 1]
+  foreach item $macro_pins {
+    set leaves [concat $leaves [drive_clusters $root [list $item] 0 1 ${name}_macro_leaf 1]]
+  }
+  set branches [drive_clusters $root $leaves [expr {500 * $dbu}] 8 ${name}_branch 0]
+  set trunks [drive_clusters $root $branches [expr {1400 * $dbu}] 8 ${name}_trunk 0]
+
+  set tops {}
+  set starts [concat $trunks $upper]
+  foreach item [lsort -integer -decreasing -index 3 [lmap item $starts {list {*}$item [distance $mux_point [lrange $item 1 2]]}]] {
+    lassign $item iterm x y
+    lappend tops [list [repeat_to $iterm $mux_point [list $x $y] 0 ${name}_root] {*}$mux_point]
+  }
+  if {[llength $tops] > 8} {
+    drive_clusters $root [lrange $tops 5 end] 0 6 ${name}_bank 0
+  }
+  puts [format "%s: %d registers, %d macro pins, %d gates, %d leaves, %d branches, %d trunks" $name \
+    [llength $registers] [llength $macro_pins] [llength $gates] [llength $leaves] [llength $branches] [llength $trunks]]
+
+  # Padding below a trunk or branch leaves its latest sink where it is, so every level is balanced on
+  # the same timing.
+  set groups [list [lmap item $tops {lindex $item 0}]]
+  foreach item [concat $trunks $branches] {
+    set inst [[lindex $item 0] getInst]
+    if {[regexp "^${name}_(trunk|branch)" [$inst getName]]} {
+      lappend groups [clock_inputs [output_net $inst]]
+    }
+  }
+  balance $groups $name
+}
+
+# controllers beside their pins
+# The gate and mux of the clk_sys and clk_ro controllers stand just inside the core from the clock pin, so
+# that the pin feed is one short wire and the trees start at the edge. The x2 gate and mux of the wrappers
+# are too weak for a domain root at the slow corner, so the same functions at x4 and x8 are swapped in.
+set controller_cells {}
+foreach {port controller} {clk_sys u_clkctl_sys clk_ro u_clkctl_ro} {
+  lassign [[$block findBTerm $port] getFirstPinLocation] valid pin_x pin_y
+  set x [expr {min(max($pin_x, [$core xMin] + 20 * $dbu), [$core xMax] - 20 * $dbu)}]
+  set y [expr {min(max($pin_y, [$core yMin] + 20 * $dbu), [$core yMax] - 20 * $dbu)}]
+  foreach cell {u_gate/u_cell u_mux/u_cell} {
+    set inst [sta::sta_to_db_inst [get_cells u_clocks/$controller/$cell]]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    lappend controller_cells $inst
+  }
+}
+lappend controller_cells [sta::sta_to_db_inst [get_cells u_clocks/u_hclk_mux/u_cell]]
+foreach inst $controller_cells {
+  set master [string map {sdlclkp_2 sdlclkp_4 mux2_2 mux2_8} [[$inst getMaster] getName]]
+  $inst swapMaster [$db findMaster $master]
+  $inst setPlacementStatus PLACED
+}
+
+# A clock gate or mux input on a feed is driven by the pin buffer or the last repeater itself. Registers
+# on a feed, the controllers' own, are driven in groups of 150 um, and each group or root more than 300 um
+# from the pin gets its own repeated wire.
 proc buffer_feed {port} {
-  global block dbu core feed_buffer
+  global block dbu core tree_buffer
   set bterm [$block findBTerm $port]
   lassign [$bterm getFirstPinLocation] valid pin_x pin_y
   set pin_x [expr {min(max($pin_x, [$core xMin] + 10 * $dbu), [$core xMax] - 10 * $dbu)}]
   set pin_y [expr {min(max($pin_y, [$core yMin] + 10 * $dbu), [$core yMax] - 10 * $dbu)}]
   set pin_point [list $pin_x $pin_y]
   set loads [clock_inputs [$bterm getNet]]
-  insert_buffer -net [get_nets $port] -buffer_cell $feed_buffer -location [microns $pin_point] \
+  insert_buffer -net [get_nets $port] -buffer_cell $tree_buffer -location [microns $pin_point] \
     -buffer_name ${port}_feed -net_name ${port}_feed_net
 
+  set roots {}
   set registers {}
-  set groups {}
   foreach iterm $loads {
+    set item [list $iterm {*}[center [$iterm getInst]]]
     if {[regexp {sdlclkp|mux2} [[[$iterm getInst] getMaster] getName]]} {
-      lappend groups [list [center [$iterm getInst]] [list $iterm]]
+      lappend roots [list $item]
     } else {
-      lappend registers $iterm
+      lappend registers $item
     }
   }
-  set groups [concat $groups [group_by_distance $registers [expr {150 * $dbu}]]]
-  set far {}
+  set groups [concat $roots [clusters $registers [expr {150 * $dbu}] 48]]
+  set distant 0
   foreach group $groups {
-    if {[distance [lindex $group 0] $pin_point] >= 300 * $dbu} { lappend far $group }
-  }
-  set spread 0
-  foreach a $far {
-    foreach b $far {
-      if {[regexp {sdlclkp|mux2} [[[[lindex $a 1 0] getInst] getMaster] getName]] &&
-          [regexp {sdlclkp|mux2} [[[[lindex $b 1 0] getInst] getMaster] getName]]} {
-        set spread [expr {max($spread, [distance [lindex $a 0] [lindex $b 0]])}]
-      }
-    }
-  }
-  foreach group $far {
-    lassign $group point members
-    set target [lindex $members 0]
-    set first [expr {$spread > 500 * $dbu ? 0 : 1}]
-    if {[llength $members] > 1 || ![regexp {sdlclkp|mux2} [[[$target getInst] getMaster] getName]]} {
-      set first 0
-      insert_buffer -net [get_nets [[$target getNet] getName]] -load_pins [sta_pins $members] \
-        -buffer_cell $feed_buffer -location [microns $point] -buffer_name ${port}_feed_group \
+    set point [centroid $group]
+    set target [lindex $group 0 0]
+    set root [regexp {sdlclkp|mux2} [[[$target getInst] getMaster] getName]]
+    if {$root && [distance $point $pin_point] < 300 * $dbu} continue
+    if {!$root} {
+      insert_buffer -net [get_nets [[$target getNet] getName]] -load_pins [sta_pins [lmap item $group {lindex $item 0}]] \
+        -buffer_cell $tree_buffer -location [microns $point] -buffer_name ${port}_feed_group \
         -net_name ${port}_feed_group_net
       set target [[driver [$target getNet]] findITerm A]
     }
-    repeat_to $target $pin_point $point $first ${port}_feed_repeat
+    if {[distance $point $pin_point] >= 300 * $dbu} {
+      repeat_to $target $pin_point $point 0 ${port}_feed_repeat
+      incr distant
+    }
   }
-  puts "feed $port: [llength $loads] loads in [llength $groups] groups, [llength $far] of them distant"
+  puts "feed $port: [llength $loads] loads in [llength $groups] groups, $distant of them distant"
 }
 
 # clock feeds from the pins
@@ -143,209 +367,19 @@ foreach port {clk_sys clk_ro hclk scan_clk} {
   buffer_feed $port
 }
 
-# stronger controller cells
-# The x2 gate and mux of the wrappers are too weak for a domain root at the slow corner, so the same
-# functions at x4 and x8 are swapped in.
-set controller_cells {}
-foreach {pattern master} {*/u_gate/u_cell sky130_fd_sc_hd__sdlclkp_4 */u_mux/u_cell sky130_fd_sc_hd__mux2_8} {
-  foreach cell [get_cells u_clocks/$pattern] {
-    lappend controller_cells [sta::sta_to_db_inst $cell]
-  }
-}
-lappend controller_cells [sta::sta_to_db_inst [get_cells u_clocks/u_hclk_mux/u_cell]]
-foreach inst $controller_cells {
-  set master [string map {sdlclkp_2 sdlclkp_4 mux2_2 mux2_8} [[$inst getMaster] getName]]
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  $inst setPlacementStatus PLACED
-}
-
-# domain trees of clk_sys and clk_ro
-# The tree builder grows one H-tree over the west band and the east strip from the centre of the die,
-# which doubles back and hangs east leaves on west branches. Each region gets its own tree instead,
-# split into quarters at the sink medians down to leaves of at most 48 sinks. The field is split down the
-# middle of the vertical channel.
-set field_left {}
-set field_right {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend field_left [[$inst getBBox] xMin]
-    lappend field_right [[$inst getBBox] xMax]
-  }
-}
-set boundary [expr {([tcl::mathfunc::min {*}$field_right] + [tcl::mathfunc::max {*}$field_left]) / 2}]
-# Leaves of 48 sinks take one quarter level less than leaves of 20 on both regions (a west region of
-# about 2,800 sinks ends at parts of 44 instead of 11), one clkbuf_16 stage less of insertion.
-# A clkbuf_16 drives 48 clock pins and their local wire well inside the slew limit.
-set leaf_size 48
-
-proc centroid {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [center [$iterm getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]
-}
-
-proc halves {iterms axis} {
-  set keyed {}
-  foreach iterm $iterms {
-    lappend keyed [list [lindex [center [$iterm getInst]] $axis] $iterm]
-  }
-  set sorted {}
-  foreach item [lsort -real -index 0 $keyed] { lappend sorted [lindex $item 1] }
-  set middle [expr {[llength $sorted] / 2}]
-  list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]
-}
-
-proc longer_axis {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [center [$iterm getInst]] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  expr {$width >= $height ? 0 : 1}
-}
-
-# halved across the longer side, twice
-proc quarters {loads} {
-  set parts {}
-  foreach half [halves $loads [longer_axis $loads]] {
-    if {[llength $half] < 2} {
-      if {[llength $half]} { lappend parts $half }
-      continue
-    }
-    foreach quarter [halves $half [longer_axis $half]] {
-      if {[llength $quarter]} { lappend parts $quarter }
-    }
-  }
-  return $parts
-}
-
-# A larger part gets one buffer for each quarter, all at its centre, so that every buffer drives a
-# single wire. The input pins of the part stay on the root net and are returned.
-proc build_tree {net loads name} {
-  global leaf_size feed_buffer
-  if {[llength $loads] <= $leaf_size} {
-    insert_buffer -net [get_nets [$net getName]] -load_pins [sta_pins $loads] -buffer_cell $feed_buffer \
-      -location [microns [centroid $loads]] -buffer_name ${name}_leaf -net_name ${name}_leaf_net
-    return [list [[driver [[lindex $loads 0] getNet]] findITerm A]]
-  }
-  set point [microns [centroid $loads]]
-  set inputs {}
-  foreach part [quarters $loads] {
-    set below [build_tree $net $part $name]
-    insert_buffer -net [get_nets [$net getName]] -load_pins [sta_pins $below] -buffer_cell $feed_buffer \
-      -location $point -buffer_name $name -net_name ${name}_net
-    lappend inputs [[driver [[lindex $below 0] getNet]] findITerm A]
-  }
-  return $inputs
-}
-
-# a bank of buffers beside the root mux for the quarters of a region
-proc region_tree {net loads mux_point name} {
-  global feed_buffer
-  set tops {}
-  foreach part [quarters $loads] {
-    set below [build_tree $net $part $name]
-    set part_point [centroid $part]
-    insert_buffer -net [get_nets [$net getName]] -load_pins [sta_pins $below] -buffer_cell $feed_buffer \
-      -location [microns $mux_point] -buffer_name ${name}_root -net_name ${name}_root_net
-    set top [[driver [[lindex $below 0] getNet]] findITerm A]
-    set hops [expr {int(ceil([distance $mux_point $part_point] / (1500.0 * $::dbu)))}]
-    if {$hops > 1} {
-      [$top getInst] setLocation {*}[lmap a $mux_point b $part_point {expr {round($a + ($b - $a) * ($hops - 1.0) / $hops)}}]
-      set top [repeat_to $top $mux_point [center [$top getInst]] 0 ${name}_root]
-    }
-    lappend tops $top
-  }
-  return $tops
-}
-
-proc region_latency {iterms} {
-  set sum 0.0
-  foreach pin [sta_pins $iterms] { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-  expr {$sum / [llength $iterms]}
-}
-
-proc domain_tree {mux name} {
-  global boundary dbu feed_buffer
-  set mux_inst [sta::sta_to_db_inst [get_cells $mux]]
-  set mux_point [center $mux_inst]
-  set root_net [[$mux_inst findITerm X] getNet]
-  set west {}
-  set east {}
-  set gates {}
-  foreach iterm [clock_inputs $root_net] {
-    if {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gates $iterm
-    } elseif {[lindex [center [$iterm getInst]] 0] < $boundary} {
-      lappend west $iterm
-    } else {
-      lappend east $iterm
-    }
-  }
-  set west_tops [region_tree $root_net $west $mux_point ${name}_west]
-  set east_tops [region_tree $root_net $east $mux_point ${name}_east]
-
-  # The window-sum gates hang one level up, so that their own trees end level with the domain leaves.
-  set gate_net [output_net [[lindex $west_tops 0] getInst]]
-  foreach gate $gates {
-    $gate disconnect
-    $gate connect $gate_net
-  }
-
-  # balance the regions by mean latency
-  estimate_parasitics -placement
-  for {set round 0} {$round < 6} {incr round} {
-    set difference [expr {[region_latency $west] - [region_latency $east]}]
-    if {abs($difference) < 0.2} break
-    set early [expr {$difference > 0 ? "east_tops" : "west_tops"}]
-    set padded {}
-    foreach top [set $early] {
-      lappend padded [repeat_to $top $mux_point $mux_point 0 ${name}_balance]
-    }
-    set $early $padded
-    estimate_parasitics -placement
-  }
-  puts [format "%s: %d sinks west, %d east, %d gates, mean latency %.3f ns west, %.3f ns east" $name \
-    [llength $west] [llength $east] [llength $gates] [region_latency $west] [region_latency $east]]
-}
-
+# domain trees in functional mode
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 domain_tree u_clocks/u_clkctl_sys/u_mux/u_cell clk_sys_tree
 domain_tree u_clocks/u_clkctl_ro/u_mux/u_cell clk_ro_tree
+domain_tree u_clocks/u_hclk_mux/u_cell hclk_tree
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 detailed_placement
 foreach inst $controller_cells {
   $inst setPlacementStatus FIRM
 }
-
-# tree builder for hclk and the window-sum gates, each over one compact region
-set roots [list [[sta::sta_to_db_net [get_nets -of_objects [get_pins u_clocks/u_hclk_mux/u_cell/X]]] getName]]
-foreach gate [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"] {
-  if {![string match u_clocks/* [get_full_name $gate]]} {
-    lappend roots [[sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]] getName]
-  }
-}
-set_wire_rc -clock -layer met4
-clock_tree_synthesis -clk_nets [join $roots] \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable \
-  -sink_clustering_size 25 \
-  -sink_clustering_max_diameter 80 \
-  -apply_ndr none
-detailed_placement
 check_placement -verbose
 
 # constraints again, port budgets from the mean clock arrival
@@ -374,6 +408,13 @@ global_connect
 write_db $results/4_cts.odb
 
 # insertion delay and skew at the slow corner in functional mode, by kind of sink
+set field_left {}
+set field_right {}
+foreach box $macro_boxes {
+  lappend field_left [lindex $box 0]
+  lappend field_right [lindex $box 2]
+}
+set boundary [expr {([tcl::mathfunc::min {*}$field_right] + [tcl::mathfunc::max {*}$field_left]) / 2}]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
@@ -389,7 +430,7 @@ foreach {clock mux} {clk_sys u_clocks/u_clkctl_sys/u_mux/u_cell clk_ro u_clocks/
     foreach iterm [clock_inputs $net] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match sky130_fd_sc_hd__*buf_* $master] || [string match sky130_fd_sc_hd__sdlclkp* $master]} {
+      if {[regexp {clkbuf|clkdlybuf|sdlclkp} $master]} {
         set next [expr {[string match *sdlclkp* $master] ? "gated" : $kind}]
         if {[output_net $inst] ne "NULL"} { lappend pending [list [output_net $inst] $next] }
         continue

@@ -75,9 +75,12 @@ set west_x [expr {round(($core_ux - $east_strip - $field_width) / $site_width) *
 set east_x [expr {$west_x + $macro_width + $column_gap}]
 set west_band [expr {$west_x - $core_lx}]
 
-# The core height beside the macros is shared between the five channels, from the south, in proportion
-# to the signal nets that cross the busiest cut of each channel in the routed layout of run r10.
-set channel_nets {150 186 268 191 141}
+# The core height beside the macros is shared between the five channels, from the south, in the ratio of
+# the heights that each channel was seen to route in the global routes of run r11 with the read-data
+# registers beside the rings: the outer write channels at 70 and 60 um, the lower read channel at 94 um,
+# the middle write channel at 128.6 um (it overflowed its west mouth at 108 um) and the upper read channel
+# at 115 um (it overflowed its east half at 94 um).
+set channel_nets {150 200 275 240 135}
 set channel_space [expr {$core_height - 4 * $macro_height}]
 set channel_total [tcl::mathop::+ {*}$channel_nets]
 set channels [lmap nets $channel_nets {expr {$channel_space * $nets / double($channel_total)}}]

@@ -170,6 +170,32 @@ foreach db_net [$block getNets] {
   puts "split [get_full_name $net] with [llength $loads] loads into [array size group] tiles"
 }
 
+# read data out of the ring field
+# A capture register beside its ring drives the readout in the east strip. Left to the repair, the repeaters
+# stood on the straight line to the loads, across the rings, and legalization put them on both sides of a
+# ring (run r11, first global route: 10,624 overflow over the rings). Each read-data net gets a buffer at
+# the east mouth of its read channel, level with the register, so that it leaves the field along the channel.
+set mouth_x [expr {[tcl::mathfunc::max {*}$field_ux] / double($dbu) + 15.0}]
+set waypoints 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_store/g_ring\[\d+\]\.u_ring/read_data\[\d+\]_reg$} [string map {\\ {}} [$inst getName]]]} continue
+  lassign [$inst getLocation] register_x register_y
+  set net [[$inst findITerm Q] getNet]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $register_x) + abs($y - $register_y) > 100 * $dbu} {
+      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $far]} continue
+  insert_buffer -net [get_nets [$net getName]] -load_pins $far -buffer_cell sky130_fd_sc_hd__buf_4 \
+    -location [list $mouth_x [expr {$register_y / double($dbu)}]] -buffer_name read_waypoint -net_name read_waypoint_net
+  incr waypoints
+}
+puts "read data: $waypoints nets through a buffer at the east mouth of their read channel"
+
 # electrical repair
 # the smallest buffers are kept out of the repair, which otherwise strung them every 30 um along the
 # long wires to the east strip (60 clkbuf_1 and 16 ns on the trigger word)

@@ -115,7 +115,7 @@ if {[array size ring] == 8} {
   }
   lappend channels [um [expr {[$core yMax] - [lindex $tops 3]}]]
   # heights from the specification's channel table, each within the 6.9 um step of the macro edges
-  foreach index {0 1 2 3 4} planned {73.9 91.6 132.0 94.1 69.4} {
+  foreach index {0 1 2 3 4} planned {69.1 92.2 126.7 110.6 62.2} {
     set height [lindex $channels $index]
     if {abs($height - $planned) > 7.0} {
       fail [format "channel %d is %.1f um high, planned %.1f um" $index $height $planned]
