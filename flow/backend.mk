@@ -14,7 +14,7 @@ CELL_GDS := $(SC_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
 # stream from the DEF, with the kit's cell and ring layouts merged in
 stream = klayout -zz -rd def_path=$(RESULTS)/$(1).def -rd gds_path=$(RESULTS)/$(1).gds -rd top_name=ctu -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" -rd cells_gds="$(CELL_GDS)" -rd image_path=$(RESULTS)/$(2) -r flow/gds.py
 
-.PHONY: cts grt route finish gds eco views check-clock-tree check-clock-tree-negative
+.PHONY: cts grt route finish gds eco views layout-picture check-clock-tree check-clock-tree-negative
 
 cts: place
 	$(call stage,cts,$(RESULTS)/3_place.odb flow/cts.tcl flow/corners.tcl flow/rc.tcl $(SDC_INPUTS) $(SC_LIB_FAST),$(RESULTS)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -55,6 +55,10 @@ views: $(if $(filter 7_eco,$(FINAL)),eco,gds)
 	$(call stage,views_ss,$(RESULTS)/$(FINAL).odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_ss_100C_1v60.lib,VIEW_CORNER=ss_100C_1v60 VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
 	$(call stage,views_tt,$(RESULTS)/$(FINAL).odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_tt_025C_1v80.lib,VIEW_CORNER=tt_025C_1v80 VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
 	$(call stage,views_ff,$(RESULTS)/$(FINAL).odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_ff_n40C_1v95.lib,VIEW_CORNER=ff_n40C_1v95 VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
+
+# the README's picture of the final layout: rings, cell areas and the long met3 and met4 wires
+layout-picture: $(if $(filter 7_eco,$(FINAL)),eco,gds)
+	klayout -zz -rd gds_path=$(RESULTS)/$(FINAL).gds -rd image_path=$(RESULTS)/layout.png -rd width=800 -r flow/readme_picture.py
 
 # insertion delay, skew and tree slew at every corner and mode on the hand-off parasitics; each session
 # also judges its figures against lowered limits, which must fail (flow/timing_checks.mk)

@@ -4,6 +4,12 @@ import sys
 
 import pya
 
+
+# klayout -zz -r ends with status 0 on sys.exit with a message, so faults go to stderr with status 1
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 def_file = os.path.abspath(def_path)
 out_file = os.path.abspath(gds_path)
 image_file = os.path.abspath(image_path)
@@ -25,7 +31,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"ERROR: no cell {top_name} in {def_file}")
+    fail(f"ERROR: no cell {top_name} in {def_file}")
 
 # cell views from the kit replace the LEF abstracts, vias stay as the DEF made them
 vias = 0
@@ -37,7 +43,7 @@ for cell in layout.each_cell():
         continue
     cell.clear()
 if vias == 0:
-    sys.exit("ERROR: the DEF gave no via cells, the routing would stream without vias")
+    fail("ERROR: the DEF gave no via cells, the routing would stream without vias")
 
 for name in gds_files:
     layout.read(name)
@@ -70,7 +76,7 @@ if labels < port_count:
     errors += 1
 
 if errors:
-    sys.exit(f"ERROR: {errors} faults, no GDS written")
+    fail(f"ERROR: {errors} faults, no GDS written")
 merged.write(out_file)
 print(f"wrote {out_file}")
 
