@@ -438,9 +438,10 @@ The power and IR run is not yet run.
        now beside the rings bring clock, scan and enable nets into the read channels, and the middle write channel
        gives 128.6 um where r10 used 141 met3 tracks, 75% of the new height.
      - moderate
-     - None before the run. Global route of run r11 measures the overflow and use per channel on the new floorplan.
-     - global route of run r11, scripts/channel_demand.py on its routed layout
-     - open
+     - The heights were derived again from four global routes of run r11 on the new floorplan: the middle write
+       channel kept 128.6 um, the upper read channel got 107.9 um and the outer write channels gave up height.
+     - global route of run r11, four tries: 10,624, 6,244, 7,308 and 61 overflow
+     - 61 overflow left along two macro edges
    * - R13
      - A fence of 10.88 um from the halo edge holds three whole rows, not four, and the edges facing the vertical
        channel get no band.

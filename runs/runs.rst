@@ -106,3 +106,16 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - 273, as r08
      - 0 router violations, 2 antenna nets after the ECO round
      - 775,177 (53% with macros)
+   * - r11 closure, first round
+     - 09298e1
+     - global route, four tries on the new floorplan and clock tree (not routed, see its record)
+     - placement: met; global route, fourth try: -0.784 (reset bound), clk_sys -0.272
+     - global route, fourth try: -267.1
+     - not judged
+     - 10,624, 6,244, 7,308 and 61
+     - not routed
+     - not recorded
+
+Three reports read run r10's final layout and sign-off folder without changing them: the hand-off views read back
+through LEF and Liberty (r10_views_readback.rst), the growth of cell area by class (r10_area_account.rst), and the
+trigger latency of each bench run with the clock controller pulse table (r10_latency.rst).

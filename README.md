@@ -7,7 +7,7 @@ macros), histograms them in 80 bins of one eighth cycle, finds the leading time 
 trigger word east 18 cycles after its time slice. On a trigger accept it reads the matching hits back out of the
 rings on the 62.5 MHz link clock. An AHB-Lite slave on the north edge holds the configuration.
 
-![placement of run r08](runs/r08_place.png)
+![final layout of run r10: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r10_layout.png)
 
 The [specification](doc/spec.rst) gives the design with its floorplan and clocking, the
 [interface specification](doc/interface.rst) every port and register, the [integration notes](doc/integration.rst)
@@ -17,67 +17,59 @@ run that covers it. The [runs](runs/runs.rst) table leads to the run records.
 ## Status
 
 The block is **not signed off**. RTL, testbench and flow are at full size, and every stage from synthesis through
-GDS, the ECO round, the hand-off views and sign-off is scripted. Run r10 ([its record](runs/r10_clean_checkout.rst))
-ran `make signoff` in a fresh clone (RTL 16408fc, flow at commit 5835b3d), from synthesis to the final layout
-`7_eco`. Its routed layout is the same file as run r08's. The ECO round repaired it and ended with no router
-violation and two antenna nets. The whole sign-off run on that layout (`signoff run signoff/ctu.toml -j 8 --record`)
-ends **SIGNOFF OPEN**. Twenty-five checks pass, including DRC and LVS, and four are open with their figures on the
-pending list: antenna, slack, clocks and electrical. Figures come from the runs and commits named in the table. The
-RTL at 16408fc is frozen (below).
+GDS, the ECO round, the hand-off views and sign-off is scripted.
+
+The last routed layout and whole sign-off run are those of run r10 ([record](runs/r10_clean_checkout.rst)): `make
+signoff` in a fresh clone, RTL 16408fc, flow at 5835b3d, ending **SIGNOFF OPEN** with 25 checks passed and four open
+(antenna, slack, clocks, electrical). Since then the locked limits changed (scan port budgets in shift only, a die
+area goal), the clock controller was fixed for design review row D13 (RTL 09298e1), and the floorplan, placement
+and clock tree were reworked for the misses of r10. Run r11 ([record](runs/r11_closure.rst), fourth try at commit
+aafde75) took them through global route, which reached 61 overflow (r10: 273), and into detailed route. The figures
+below name their run and commit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 | r10 sign-off, 16408fc |
-| trigger latency, min and max | at most 19, constant | 18 and 18 | r10 sign-off, 16408fc |
-| bench runs | all pass | 18 of 18 items | r10 sign-off, 16408fc |
-| mutants, all modules | 26 of 30 | 29 of 30 | r10 sign-off, 16408fc |
-| mutants, control logic | 14 of 20 | 19 of 20 | r10 sign-off, 16408fc |
-| coverage, lines and branches | 90% | 99.7% and 99.6% | r10 sign-off, 16408fc |
-| cells | at most 74,000 | 42,598 | r10 sign-off, 16408fc |
-| outline | 1.3:1 at 46% | 2765.1 x 2127.0 um core, 1.300, 45.97% | r10, 5835b3d |
-| clk_sys setup at ss, placed | within 5% of 13.333 ns (-0.67 ns) | -0.054 ns | r08 and r10, 0327330 |
-| clk_ro setup at ss, placed | within 5% of 16 ns (-0.80 ns) | met | r08 and r10, 0327330 |
-| setup and hold after the clock tree, estimated wires | met | clk_sys +0.058 ns, clk_ro +1.554 ns; hold +0.092 ns at ff | r08 and r10, 0327330 |
-| global route | no overflow | 273, all in the two read channels east of the vertical channel | r08 and r10, 97011f9 |
-| detailed route and ECO round | no violation, no antenna net | 0 violations; 2 antenna nets | r10 sign-off, 5835b3d |
-| routing check, DRC, LVS | clean | pass | r10 sign-off, 5835b3d |
-| setup, three modes, ss and tt | met | -1.964 ns at ss, -0.501 ns at tt (scan_in to the chain heads, row D14); output -0.487 ns (scan_out) | r10 sign-off, 5835b3d |
-| hold, removal and recovery | met | hold met; removal in shift -0.633 ns (rst_sys_n); recovery in capture -0.223 ns (rst_ro_n) | r10 sign-off, 5835b3d |
-| clock slew at tt, port register skew | 150 ps; 0.5 and 1.2 ns | 354 ps (1,024 pins); port skew met | r10 sign-off, 5835b3d |
-| electrical limits | none over | 1,361 slew pins and 195 capacitance pins at ss; port buffers pass | r10 sign-off, 5835b3d |
-| clk_sys, clk_ro insertion and skew (own check, ss) | 3.5 ns, 0.6 ns | 4.996 / 1.506 ns and 3.207 / 0.808 ns, missed | r10, 5835b3d |
-| gate-level simulation, equivalence, structure, crossings, sdc, constrained, exceptions, placement | pass | pass | r10 sign-off, 5835b3d |
-| power on the workload | reported | 115.3 mW | r10 sign-off, 5835b3d |
-| static IR drop | 3% per rail | 0.23% (VDD, 4.2 mV), 0.22% (VSS) | r10 sign-off, 5835b3d |
-| clock controller pulses | two full pulses, none under 45% | pass | tests/clock_pulses, r10 |
-| four-state reset simulation | no unknown control output | pass | tests/reset_xcheck, r10 |
-| scan shift through all 16 chains | every bit through | pass on the placed (CI) and the final database | tests/scan_shift, r10 |
-| floorplan targets | aspect, utilization, pins, orientation | pass on the final database | scripts/check_floorplan.tcl, r10 |
+| throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 | r10 sign-off, 16408fc; bench also passes on 09298e1 |
+| trigger latency, min and max | at most 19, constant | 18 and 18 | r10 sign-off, 16408fc ([table](runs/r10_latency.rst)) |
+| bench runs | all pass | 18 of 18 items | 09298e1 (CI) |
+| mutants, all modules | 26 of 30 | 30 of 30 | 09298e1 (CI) |
+| mutants, control logic | 14 of 20 | 19 of 20 (the survivor cannot be told apart at the ports, review row M2) | 09298e1 (CI) |
+| coverage, lines and branches | 90% | 99.7% and 99.6% | 09298e1 (CI) |
+| clock controller pulses, every mode transition | two full pulses, none under 45% | 50% narrowest, 2 pulses per request | tests/clock_pulses, 09298e1 |
+| cells | at most 74,000 | 42,701 synthesized | r11, 09298e1 |
+| die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.98%) | r11, fixed at RTL freeze |
+| ring output first load at placement | about 20 um | 17 to 21 um mean, 25.6 um worst (r10: up to 291 um) | r11, aafde75 |
+| setup at placement, ss | met | met in every clock group | r11, aafde75 |
+| clk_sys, clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | tree stage estimates 3.571 / 0.566 ns and 3.214 / 0.286 ns; routed r10: 4.996 / 1.506 and 3.207 / 0.808 | r11 estimates; r10 own check |
+| clock pin slew at tt | 150 ps | 0 pins over on tree estimates (r11); 1,024 pins, up to 354 ps, routed r10 | r11, aafde75; r10 sign-off |
+| global route | no overflow | 61 (r11, fourth try); 273 (r10) | r11, aafde75; r10 |
+| setup at global route, ss | met | -0.272 ns on clk_sys (time_sync); -0.784 ns on the 10 ns reset bound | r11, aafde75 |
+| detailed route, DRC, LVS, antenna | clean | r10: 0 router violations, DRC and LVS pass, 2 antenna nets | r10 sign-off, 5835b3d |
+| setup, hold, removal, recovery in every mode, ss and tt | met | r10: setup -1.964 ns from the scan budget of every mode (since moved to shift only); removal in shift -0.633 ns; recovery in capture -0.223 ns; hold met | r10 sign-off, 5835b3d |
+| electrical limits | none over | r10: 1,361 slew and 195 capacitance pins at ss | r10 sign-off, 5835b3d |
+| gate-level simulation, equivalence, crossings, placement, DRC, LVS | pass | pass on r10's layout | r10 sign-off, 5835b3d |
+| power on the workload, static IR drop | reported; 3% | 115.3 mW; 0.23% and 0.22% | r10 sign-off, 5835b3d |
+| hand-off views read back | model within 50 ps of flat | LEF and Liberty link; model up to 0.474 ns optimistic | r10 views ([record](runs/r10_views_readback.rst)) |
+| four-state reset, scan shift, floorplan | pass | pass | own checks on r10's layout; floorplan check on r11's placement |
 
-Closed: specification and review table, reference model, full-size RTL of every unit, self-checking testbench with
-twelve runs, mutants and coverage (both in CI), constraints for func, shift and capture, floorplan with the
-vertical channel kept free, power grid, fenced routability-driven placement with the repeater-chain replacement,
-scan stitching, the clock tree stage, global and detailed route, fill, GDS, the ECO round (timing, electrical,
-port buffer and antenna repair, with the tie cells' padding kept), hand-off views, a whole sign-off run in every
-mode from a fresh clone (recorded in runs/signoff.csv), and the own checks for the clock controller pulses, the
-four-state reset, the scan shift and the floorplan.
+Closed: specification and review table, reference model, full-size RTL with the controller fix of row D13,
+self-checking testbench with twelve runs, mutants, coverage and the pulse simulation over every mode transition
+(all in CI), constraints for func, shift and capture under the current locked limits, the fixed outline, the
+floorplan with the read-data registers beside the rings, the rebuilt clock tree stage, the ECO round, hand-off views
+with a readback check, the committed pin table (checked in CI), the area account and the latency tables.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Scan port timing in func and capture. The locked 12 ns budget of the scan ports applies in every mode (design
-  review, row D14). The hold delay that shift needs on scan_in leaves the chain heads -1.96 ns short in func, and
-  the scan_out port buffers leave -0.49 ns. The limit is listed and not edited.
-- Removal of rst_sys_n in shift. The flow constraints give the reset pins no hold check, so no stage repairs it. A
-  multi-mode repair was tried (run r10) and is not in the flow.
-- Recovery of rst_ro_n in capture (-0.22 ns) and two antenna nets left after the ECO round's three antenna rounds.
-- Slew and capacitance. Repeaters that the ECO legalization moved up to 195 um, and the rings' dout1 outputs,
-  whose first load stands about 185 um away with no free site nearer.
-- Clock slew at tt on the leaves of sparse registers, and the insertion and skew limits of the own check (pin feed
-  and controller 1.68 ns of the 1.0 ns budget). Splitting the sparse leaves overflowed global route in the
-  south-east ring channel (run r09), which is the floorplan's routing margin. There are 273 global-route overflow
-  in the read channels, and the double-width trunk rule is left off.
-
-The design is one level, so flat timing across a hierarchy does not apply.
+- Global route overflow on the new floorplan: 61 in run r11's fourth try, along two macro edges. The five channels
+  compete for the 460.9 um that the frozen outline leaves beside the rings, and the first three tries moved the
+  overflow to whichever channel had lost height.
+- Setup at global route: the 10 ns bound of the reset pins (-0.784 ns, rst_sys_n into the clk_ro side of ring 0)
+  and the time_sync input (-0.272 ns), both left to the ECO round.
+- Everything that needs a routed layout of the current RTL and floorplan: equivalence, gate-level simulation,
+  timing in every mode, clocks, electrical limits, antenna, DRC and LVS, and the own checks of the final layout.
+  The last figures are run r10's.
+- clk_sys insertion 0.07 ns over 3.5 ns already on the tree stage's estimates (run r11).
+- The Liberty model of the hand-off views is optimistic against flat timing (no on-chip variation in the model).
 
 ## RTL freeze
 
