@@ -7,7 +7,8 @@ B1 to B5 restate the findings of "Design review of the architecture plan", which
 and mode changes, and budgets. Rows S1 to S5 restate "Cases from a second review of the plan". Rows D1 to D10 are
 faults found while the specification was written, and D11 and D12 faults found while the RTL was written and
 tested. Rows M1 and M2 are the mutants that survived run r10. Rows R1 to R15 are the findings of a review of the
-changed floorplan, constraints and clock controller, read against the requirements before run r11. Bench runs are named by their ``+test`` argument.
+changed floorplan, constraints and clock controller, read against the requirements before run r11, and rows R16
+to R23 those of a review of the rewritten section Clock tree after the tree stage of run r11. Bench runs are named by their ``+test`` argument.
 
 All twelve bench runs (workload, clusters, skew, wrap, config, stale, reset_sys, reset_ro, reset_ahb, resets_min,
 overrun and collision) pass on the RTL at commit ab05161 under
@@ -461,6 +462,103 @@ The power and IR run is not yet run.
    * - R15
      - The rewrite of the section Clock tree was not read in this review.
      - low
-     - To be read once it is written, against the own clock tree check of run r11.
+     - Read after the tree stage of run r11 (rows R16 to R23).
      - review of the section
-     - not reviewed
+     - reviewed, findings in R16 to R23
+   * - R16
+     - The section says that the latest clk_sys sink meets the 3.5 ns limit on the placement estimate with no
+       margin (budget table total 3.50 ns) and that about 0.57 ns of skew remains. The stage's own report
+       (cts_clocks.txt, row ``clk_sys all``) gives 3.147 to 3.751 ns and a skew of 0.604 ns, so both limits
+       are missed before routing. The latest sinks are the window-sum registers (row ``gated``, up to 3.751 ns),
+       although each of the 10 gates has a 0.56 or 0.95 ns delay cell ahead of it in 4_cts.odb, so the padded
+       branches overshoot their target. The balance cannot take this back because its later rounds only add
+       cells.
+     - high
+     - Not yet done. Give the measured figures in the run record and list the clk_sys insertion and skew in signoff/pending
+       with them. Correct the tree (R17, R18, R20) and let the section state only planned figures.
+     - cts_clocks.txt of the next run, then scripts/check_clock_tree.tcl at ss in func and capture on its routed
+       database
+     - open
+   * - R17
+     - The insertion budget is not derived and has no margin. Its total equals the 3.5 ns limit, with nothing
+       held back for the balance overshoot, legalization or the growth from placement estimates to extracted
+       wires, although the limit is judged after routing. The first row budgets 1.0 ns where the plan gives
+       1.08 ns and the report puts the mux output at 1.126 ns, before any root buffer. The bank buffer (0.3 ns
+       by the Levels text) and the root pad cells have no row. The table Sizes and margins gives a different
+       figure (3.2 ns budget, 0.3 ns of 3.5).
+     - high
+     - Not yet done. Derive the budget from the limit downward. First take a routing allowance from the estimate and the
+       extracted figure of one tree, then the balance window, then the levels. Add rows for the bank buffer and the
+       pads, and give one figure in the table Sizes and margins.
+     - one run that writes cts_clocks.txt and runs the clock tree check at ss on the same tree after routing
+     - open
+   * - R18
+     - The section Balance says that an earlier child is padded until it is within 0.11 ns. flow/cts.tcl line 206
+       inserts a cell only when its delay is at most the difference plus 0.05 ns, and the smallest cell is the
+       ``clkbuf_16`` at 0.22 ns. A child 0.11 to 0.17 ns early therefore gets nothing and a padded child can end
+       0.05 ns late, which gives a window of 0.22 ns. Added to the 0.57 ns spread within one child that the
+       section gives for clk_sys, the skew can reach 0.79 ns against the 0.6 ns limit, and no skew budget is
+       written.
+     - high
+     - Not yet done. Write a skew budget (spread within a leaf, balance window, routing allowance) that sums to at most
+       0.6 ns. Add a delay cell of about 0.1 ns to the pad list or reduce the leaf spread, and state the
+       tolerance that the script really gives.
+     - cts_clocks.txt rows ``west``, ``east``, ``ring`` and ``gated``, and the routed clock tree check at ss
+     - open
+   * - R19
+     - The Levels text says that the bank buffers are added when a domain has more than 8 trunks and that they drive
+       groups of 6. The script (lines 274 and 279) counts the window-sum gates with the trunks, so clk_sys has 30
+       roots (20 trunks and 10 gates in cts.log), and the median split of ``clusters`` (lines 130 to 133) makes
+       groups of 6, 6, 6, 3 and 4. In 4_cts.odb the root mux drives 10 ``clkbuf_16`` inputs (5 bank, 1 root and
+       4 pad buffers), where the controller row allows up to 9 root buffers and about 80 fF.
+     - moderate
+     - Not yet done. Write the rule as the script applies it (roots are trunks and gates, groups of at most 6 by halving) and
+       give the mux load with the root pads included, or change the script to match the text.
+     - cts.log counts and the fanout of ``u_clkctl_sys/u_mux/u_cell`` in 4_cts.odb
+     - open
+   * - R20
+     - The balance times the tree at the positions given to ``insert_buffer`` (line 294). Then
+       ``detailed_placement`` (line 379) moves cells by up to 181.3 um (cts.log), and the setup and hold repair and
+       a second legalization (lines 394 to 397) follow before cts_clocks.txt is written. The root, bank and pad
+       buffers of a domain are all given the mux position (lines 208, 277 and 280), so they are certain to
+       move. The section Balance does not say any of this, and its figures describe the tree before legalization.
+     - moderate
+     - Not yet done. Legalize the tree before the balance and balance on legal positions, then report after the repair.
+       State this order in the section.
+     - one run that writes the clk_sys rows before and after legalization
+     - open
+   * - R21
+     - The 150 ps limit on clock pin slew at the typical corner is stated but not derived, and no level gives a slew.
+       The only figure at tt (about 0.1 ns for leaves of 20 sinks within 160 um) is a comment at cts.tcl line 227.
+       The gated leaves (24 registers within 300 um, line 259) and the single macro pin leaves have no figure at
+       all. flow/corners.tcl reads only the ss and ff libraries, so the stage cannot see tt, and cts_clocks.txt
+       has no slew. The last routed check at tt, on the earlier tree, gave 0.625 ns at
+       ``u_store/g_ring[5].u_ring/u_sram/clk0``.
+     - moderate
+     - Not yet done. Add the slew at tt and ss at each level to the Levels table, derived from the leaf load. Size the gated and
+       macro leaves for 150 ps at tt, and have the stage report the worst clock pin slew per level at tt.
+     - sign-off ``clocks`` at tt, and the clock tree check at tt in func and capture
+     - open
+   * - R22
+     - The section counts insertion and skew from the clock pin with the controller included, but it does not
+       say which pins count. The stage report and the clock tree check count the register and ring clock pins
+       behind the root mux. They leave out the gate ``CLK`` pins and the 7 controller registers on the raw
+       clock (0.507 ns at ss in the last routed check, against about 3.5 ns for the tree). The section gives no
+       reason for either exclusion, and it does not say how paths between the controller registers and the
+       domain are timed across that difference.
+     - moderate
+     - Not yet done. Define the sink set once, with the reason for each exclusion. Name the paths between the controller
+       registers and the domain registers, or state that none exist.
+     - clock tree check log, and the sign-off setup and hold of those paths at ss and ff
+     - open
+   * - R23
+     - The section does not read as a reference manual. The subsection Routing rule is a history of runs r07 and
+       r10 with a condition for the future, and the paragraph on hclk and scan_clk sits under it. The paragraph
+       after the budget table ("carry more wire than planned", "with no margin") and the estimate columns report
+       one run and are already stale against cts_clocks.txt. The text also says every level is a ``clkbuf_16``,
+       although the controller level is ``sdlclkp_4`` and ``mux2_8`` and the pads are delay cells.
+     - low
+     - Not yet done. Keep the plan and its derived figures in the section. Move the estimates and the routing rule history to
+       the run records, and move hclk and scan_clk into the subsection Pins and controllers.
+     - reading of the section
+     - open

@@ -1,5 +1,5 @@
-Closure, first round: new constraints, controller fix, floorplan and clock tree, to global route
-===============================================================================================
+Closure, first round: constraints, controller fix, floorplan and clock tree
+===========================================================================
 
 Run r11 takes the changes that run r10's sign-off pointed at through synthesis, floorplan, placement, the clock
 tree and global route, at eight threads. The fourth try of global route ended at 61 overflow, and detailed route
@@ -95,8 +95,11 @@ The clock tree stage was rebuilt to the plan in the specification, section Clock
      - 2.941 to 3.201 ns, 0.259 ns
      - not measured
 
-clk_sys ends 0.07 to 0.2 ns over the 3.5 ns insertion limit on estimates, before routing and extraction add to
-it. The routed figures of the own clock tree check are not measured.
+clk_sys ends 0.07 to 0.25 ns over the 3.5 ns insertion limit on estimates, and in the fourth try also 0.004 ns over
+the 0.6 ns skew limit, before routing and extraction add to them. The latest sinks are the window-sum registers,
+whose padded branches overshoot their target. A review of the section Clock tree after this run (design review,
+rows R16 to R23) asks for a budget with a routing allowance, a finer pad cell and balance on legal positions. The
+routed figures of the own clock tree check are not measured.
 
 Global route
 ------------

@@ -40,8 +40,8 @@ below name their run and commit.
 | die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.98%) | r11, fixed at RTL freeze |
 | ring output first load at placement | about 20 um | 17 to 21 um mean, 25.6 um worst (r10: up to 291 um) | r11, aafde75 |
 | setup at placement, ss | met | met in every clock group | r11, aafde75 |
-| clk_sys, clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | tree stage estimates 3.571 / 0.566 ns and 3.214 / 0.286 ns; routed r10: 4.996 / 1.506 and 3.207 / 0.808 | r11 estimates; r10 own check |
-| clock pin slew at tt | 150 ps | 0 pins over on tree estimates (r11); 1,024 pins, up to 354 ps, routed r10 | r11, aafde75; r10 sign-off |
+| clk_sys, clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | tree stage estimates 3.751 / 0.604 ns and 3.201 / 0.259 ns; routed r10: 4.996 / 1.506 and 3.207 / 0.808 | r11 fourth try, aafde75; r10 own check |
+| clock pin slew at tt | 150 ps | 0 pins over on tree estimates (r11 second try, timed at tt outside the flow); 1,024 pins, up to 354 ps, routed r10 | r11; r10 sign-off |
 | global route | no overflow | 61 (r11, fourth try); 273 (r10) | r11, aafde75; r10 |
 | setup at global route, ss | met | -0.272 ns on clk_sys (time_sync); -0.784 ns on the 10 ns reset bound | r11, aafde75 |
 | detailed route, DRC, LVS, antenna | clean | r10: 0 router violations, DRC and LVS pass, 2 antenna nets | r10 sign-off, 5835b3d |
@@ -68,7 +68,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - Everything that needs a routed layout of the current RTL and floorplan: equivalence, gate-level simulation,
   timing in every mode, clocks, electrical limits, antenna, DRC and LVS, and the own checks of the final layout.
   The last figures are run r10's.
-- clk_sys insertion 0.07 ns over 3.5 ns already on the tree stage's estimates (run r11).
+- clk_sys insertion 0.25 ns over 3.5 ns and skew 0.004 ns over 0.6 ns already on the tree stage's estimates (run
+  r11, fourth try), with no allowance for routing (design review, rows R16 to R18).
 - The Liberty model of the hand-off views is optimistic against flat timing (no on-chip variation in the model).
 
 ## RTL freeze
@@ -84,16 +85,18 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's self-t
 compares them with the committed ones, runs `signoff run signoff/ctu.toml --only lock,design,bench,coverage,mutants`,
 the clock controller pulse simulation (every mode transition, on the RTL and on the controller synthesized
 alone), the four-state reset simulation, the flow through placement with the floorplan check (and its
-negative case), the scan shift simulation of the placed database, and `signoff run --early` on it.
+negative case), the committed pin table against the placed database (and its negative case), the scan shift
+simulation of the placed database, and `signoff run --early` on it.
 
 `make` rebuilds every result of the flow from the committed files into `build/` (synthesis, floorplan, placement,
 clock tree, global and detailed route, fill, GDS, ECO round and the hand-off views), at a pinned thread count
 (`THREADS`, default 8). `make signoff` does that, runs the own checks of the final layout (scan shift, four-state
-reset, controller pulses, clock insertion and skew, floorplan targets) and then `signoff run signoff/ctu.toml`; it
-runs outside CI, and goes on to sign-off when an own check fails. `signoff run signoff/ctu.toml -D final=6_final`
+reset, controller pulses, floorplan targets, pin table, clock insertion, skew and slew, and the readback of the
+hand-off views against flat timing) and then `signoff run signoff/ctu.toml`; it runs outside CI. Every own check
+runs whatever the others give, and sign-off runs when one of them fails. `signoff run signoff/ctu.toml -D final=6_final`
 judges the routed layout before the ECO round. The stages rerun when the content of their inputs changes (a hash
 stamp each). `STAMP_ONLY=1` stamps existing results after a change to how the hash is formed. `make place-image` and
-`make congestion-image` draw the placement and the global route's overflow. `make compare-slack` sets the
+`make congestion-image` draw the placement and the global route's overflow. `make layout-picture` draws the final layout at README size. `make compare-slack` sets the
 final database's slack under the flow constraints and under each mode's beside a sign-off run's figures, and
 `scripts/channel_demand.py` counts the nets that cross each channel of the ring field in a routed DEF.
 
