@@ -3,7 +3,7 @@ Closure, first round: constraints, controller fix, floorplan and clock tree
 
 Run r11 takes the changes that run r10's sign-off pointed at through synthesis, floorplan, placement, the clock
 tree and global route, at eight threads. The fourth try of global route ended at 61 overflow, and detailed route
-was started on it (below). Figures are at ss_100C_1v60 on placement or global-route estimates unless stated, with the flow
+on it ended without a violation. Figures are at ss_100C_1v60 on placement or global-route estimates unless stated, with the flow
 constraints. The first three tries of global route ran on working states between commits 080f964 and aafde75, the
 fourth on aafde75 from synthesis on.
 
@@ -151,9 +151,39 @@ delay``), with hold at ff at -0.122 ns after repair. The fourth try ends at -0.7
 (``time_sync`` to ``admit_time[16]``) and a total of -267.1 ns, with hold at ff at -0.062 ns after repair. The
 picture above is the fourth try's overflow.
 
+Detailed route
+--------------
+
+Detailed route of the fourth try took 52 minutes at eight threads, beside a CI run, and ended with 0 violations
+after 14 iterations. Global route skipped its antenna repair, since it still overflowed, so 1,130 nets break an
+antenna rule after detailed route, for the ECO round's antenna rounds. Lines from ``build/ctu/logs/route.log``::
+
+    Number of violations = 36004. 18705. 17219. 4651. 1499. 642. 246. 128. 104. 43. 4. 1. 1. 0.
+    Total wire length = 5965141 um.
+    [INFO ANT-0002] Found 1130 net violations.
+
+.. list-table:: Detailed route against run r10
+   :header-rows: 1
+
+   * - run
+     - violations after the first iteration
+     - violations at the end
+     - wire length
+     - antenna nets before the ECO round
+   * - r10
+     - 34,024
+     - 0
+     - 6,317,969 um
+     - 1,246
+   * - r11, fourth try
+     - 36,004
+     - 0
+     - 5,965,141 um
+     - 1,130
+
 Not run
 -------
 
-Detailed route, the ECO round, the hand-off views, the own checks of a final layout and the whole sign-off run
-were not run on r11, because global route did not reach zero overflow. The sign-off figures in the README and on
-the pending list stay those of run r10's layout.
+Fill, GDS, the ECO round, the hand-off views, the own checks of a final layout and the whole sign-off run were not
+run on r11 in this round. The sign-off figures in the README and on the pending list stay those of run r10's
+layout.

@@ -108,12 +108,12 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - 775,177 (53% with macros)
    * - r11 closure, first round
      - 09298e1
-     - global route, four tries on the new floorplan and clock tree (not routed, see its record)
+     - global route in four tries on the new floorplan and clock tree, then detailed route of the fourth
      - placement: met; global route, fourth try: -0.784 (reset bound), clk_sys -0.272
      - global route, fourth try: -267.1
      - not judged
      - 10,624, 6,244, 7,308 and 61
-     - not routed
+     - 0 router violations, 1,130 antenna nets before the ECO round
      - not recorded
 
 Three reports read run r10's final layout and sign-off folder without changing them: the hand-off views read back

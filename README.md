@@ -24,7 +24,8 @@ signoff` in a fresh clone, RTL 16408fc, flow at 5835b3d, ending **SIGNOFF OPEN**
 (antenna, slack, clocks, electrical). Since then the locked limits changed (scan port budgets in shift only, a die
 area goal), the clock controller was fixed for design review row D13 (RTL 09298e1), and the floorplan, placement
 and clock tree were reworked for the misses of r10. Run r11 ([record](runs/r11_closure.rst), fourth try at commit
-aafde75) took them through global route, which reached 61 overflow (r10: 273), and into detailed route. The figures
+aafde75) took them through global route, which reached 61 overflow (r10: 273), and detailed route, which ended without a
+violation. The ECO round and sign-off of that layout are not run yet. The figures
 below name their run and commit.
 
 | target | limit | measured | run, commit |
@@ -44,7 +45,8 @@ below name their run and commit.
 | clock pin slew at tt | 150 ps | 0 pins over on tree estimates (r11 second try, timed at tt outside the flow); 1,024 pins, up to 354 ps, routed r10 | r11; r10 sign-off |
 | global route | no overflow | 61 (r11, fourth try); 273 (r10) | r11, aafde75; r10 |
 | setup at global route, ss | met | -0.272 ns on clk_sys (time_sync); -0.784 ns on the 10 ns reset bound | r11, aafde75 |
-| detailed route, DRC, LVS, antenna | clean | r10: 0 router violations, DRC and LVS pass, 2 antenna nets | r10 sign-off, 5835b3d |
+| detailed route | no violation | 0 (r11, 52 min, 5.97 m of wire against r10's 6.32 m); 1,130 antenna nets before the ECO round | r11, aafde75 |
+| DRC, LVS, antenna | clean | r10: DRC and LVS pass, 2 antenna nets after the ECO round | r10 sign-off, 5835b3d |
 | setup, hold, removal, recovery in every mode, ss and tt | met | r10: setup -1.964 ns from the scan budget of every mode (since moved to shift only); removal in shift -0.633 ns; recovery in capture -0.223 ns; hold met | r10 sign-off, 5835b3d |
 | electrical limits | none over | r10: 1,361 slew and 195 capacitance pins at ss | r10 sign-off, 5835b3d |
 | gate-level simulation, equivalence, crossings, placement, DRC, LVS | pass | pass on r10's layout | r10 sign-off, 5835b3d |
@@ -65,9 +67,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   overflow to whichever channel had lost height.
 - Setup at global route: the 10 ns bound of the reset pins (-0.784 ns, rst_sys_n into the clk_ro side of ring 0)
   and the time_sync input (-0.272 ns), both left to the ECO round.
-- Everything that needs a routed layout of the current RTL and floorplan: equivalence, gate-level simulation,
-  timing in every mode, clocks, electrical limits, antenna, DRC and LVS, and the own checks of the final layout.
-  The last figures are run r10's.
+- Everything after detailed route for the current RTL and floorplan: fill, GDS, the ECO round (1,130 antenna nets
+  to repair), equivalence, gate-level simulation, timing in every mode, clocks, electrical limits, DRC and LVS, the
+  own checks of the final layout and the release. The last sign-off figures are run r10's.
 - clk_sys insertion 0.25 ns over 3.5 ns and skew 0.004 ns over 0.6 ns already on the tree stage's estimates (run
   r11, fourth try), with no allowance for routing (design review, rows R16 to R18).
 - The Liberty model of the hand-off views is optimistic against flat timing (no on-chip variation in the model).
