@@ -21,10 +21,15 @@ set_input_delay {*}$shift_outside -min 0.0 $test_inputs
 set_output_delay {*}$shift_outside -max 12.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$shift_outside -min 0.0 [get_ports {scan_out[*]}]
 
-# reset pins in shift, where they act on the flops in step with scan_clk and are removal-checked
-# The late arrival stays at 0, since the 10 ns bound of the reset pins counts from it and is tighter than the
-# shift budget.
-set_input_delay {*}$shift_outside -max 0.0 [get_ports {rst_sys_n rst_ro_n hresetn}]
-set_input_delay {*}$shift_outside -min 0.0 [get_ports {rst_sys_n rst_ro_n hresetn}]
+# reset pins
+# The 10 ns bound of the reset pins counts from the pin's own edge, as in func and capture where the pins
+# carry no clock, so their late arrival is taken against a virtual clock with no latency. Their early
+# arrival stays on scan_clk at the mean arrival, for the removal check of shift, where the pins act on the
+# flops in step with scan_clk. OpenSTA keeps one reference pin for both arrivals of one clock, hence the
+# two clocks. The recovery check of shift, with 12 ns of a 40 ns period, does not bind.
+create_clock -name reset_edge -period 40.0
+set reset_pins [get_ports {rst_sys_n rst_ro_n hresetn}]
+set_input_delay -clock reset_edge -max 0.0 $reset_pins
+set_input_delay {*}$shift_outside -min 0.0 -add_delay $reset_pins
 
 source [file join $constraints ctu_crossings.sdc]

@@ -133,16 +133,12 @@ proc clusters {items diameter count} {
     [clusters [lrange $sorted $middle end] $diameter $count]
 }
 
-# One buffer per cluster at its centroid, so inside it. Clusters of one item pass through unless every
-# item must get a buffer, as on the leaf level. Returns the items of the level above.
-proc drive_clusters {net items diameter count name every} {
+# One buffer per cluster at its centroid, so inside it, for a cluster of one item too, so that every
+# register sees the same number of levels. Returns the items of the level above.
+proc drive_clusters {net items diameter count name} {
   global tree_buffer
   set level {}
   foreach cluster [clusters $items $diameter $count] {
-    if {[llength $cluster] == 1 && !$every} {
-      lappend level [lindex $cluster 0]
-      continue
-    }
     set point [centroid $cluster]
     set loads [lmap item $cluster {lindex $item 0}]
     insert_buffer -net [get_nets [$net getName]] -load_pins [sta_pins $loads] -buffer_cell $tree_buffer \
@@ -256,19 +252,19 @@ proc domain_tree {mux name} {
     $inst swapMaster [$db findMaster [string map {sdlclkp_1 sdlclkp_4 sdlclkp_2 sdlclkp_4} [[$inst getMaster] getName]]]
     set gated [output_net $inst]
     set items [lmap iterm [clock_inputs $gated] {list $iterm {*}[sink_point $iterm]}]
-    set leaves [drive_clusters $gated $items [expr {300 * $dbu}] 24 ${name}_gated_leaf 1]
-    set point [lrange [lindex [drive_clusters $gated $leaves [expr {10000 * $dbu}] 100 ${name}_gated_root 1] 0] 1 2]
+    set leaves [drive_clusters $gated $items [expr {300 * $dbu}] 24 ${name}_gated_leaf]
+    set point [lrange [lindex [drive_clusters $gated $leaves [expr {10000 * $dbu}] 100 ${name}_gated_root] 0] 1 2]
     $inst setPlacementStatus PLACED
     $inst setLocation {*}$point
     lappend upper [list $gate {*}$point]
   }
 
-  set leaves [drive_clusters $root $registers [expr {160 * $dbu}] 20 ${name}_leaf 1]
+  set leaves [drive_clusters $root $registers [expr {160 * $dbu}] 20 ${name}_leaf]
   foreach item $macro_pins {
-    set leaves [concat $leaves [drive_clusters $root [list $item] 0 1 ${name}_macro_leaf 1]]
+    set leaves [concat $leaves [drive_clusters $root [list $item] 0 1 ${name}_macro_leaf]]
   }
-  set branches [drive_clusters $root $leaves [expr {500 * $dbu}] 8 ${name}_branch 0]
-  set trunks [drive_clusters $root $branches [expr {1400 * $dbu}] 8 ${name}_trunk 0]
+  set branches [drive_clusters $root $leaves [expr {500 * $dbu}] 8 ${name}_branch]
+  set trunks [drive_clusters $root $branches [expr {1400 * $dbu}] 8 ${name}_trunk]
 
   set tops {}
   set starts [concat $trunks $upper]
@@ -277,13 +273,15 @@ proc domain_tree {mux name} {
     lappend tops [list [repeat_to $iterm $mux_point [list $x $y] 0 ${name}_root] {*}$mux_point]
   }
   if {[llength $tops] > 8} {
-    drive_clusters $root [lrange $tops 5 end] 0 6 ${name}_bank 0
+    drive_clusters $root [lrange $tops 5 end] 0 6 ${name}_bank
   }
   puts [format "%s: %d registers, %d macro pins, %d gates, %d leaves, %d branches, %d trunks" $name \
     [llength $registers] [llength $macro_pins] [llength $gates] [llength $leaves] [llength $branches] [llength $trunks]]
 
-  # Padding below a trunk or branch leaves its latest sink where it is, so every level is balanced on
-  # the same timing.
+  # The tree is legalized before the balance, which then times it at the positions it keeps. Padding
+  # below a trunk or branch leaves its latest sink where it is, so every level is balanced on the same
+  # timing.
+  detailed_placement
   set groups [list [lmap item $tops {lindex $item 0}]]
   foreach item [concat $trunks $branches] {
     set inst [[lindex $item 0] getInst]
@@ -365,6 +363,14 @@ proc buffer_feed {port} {
 # clock feeds from the pins
 foreach port {clk_sys clk_ro hclk scan_clk} {
   buffer_feed $port
+}
+
+# The domain gates take the pin net itself, which saves the feed buffer's 0.27 ns on every domain sink at
+# the slow corner. The feed buffer keeps the controllers' own registers.
+foreach {port controller} {clk_sys u_clkctl_sys clk_ro u_clkctl_ro} {
+  set gate_clock [[sta::sta_to_db_inst [get_cells u_clocks/$controller/u_gate/u_cell]] findITerm CLK]
+  $gate_clock disconnect
+  $gate_clock connect [[$block findBTerm $port] getNet]
 }
 
 # domain trees in functional mode

@@ -12,4 +12,7 @@ set_layer_rc -via via2 -resistance 3.41e-03
 set_layer_rc -via via3 -resistance 3.41e-03
 set_layer_rc -via via4 -resistance 0.38e-03
 set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
+# Clock wires as extracted at max RC on run r11's routed tree, vias and neighbours included: 0.29 ohm per um
+# on the root nets, the longest, and 0.20 fF per um over the root, trunk and branch nets. The met4 figures put
+# that tree's latest sink 0.5 ns early.
+set_wire_rc -clock -resistance 2.9e-04 -capacitance 2.0e-04
