@@ -474,8 +474,9 @@ The power and IR run is not yet run.
        branches overshoot their target. The balance cannot take this back because its later rounds only add
        cells.
      - high
-     - Not yet done. Give the measured figures in the run record and list the clk_sys insertion and skew in signoff/pending
-       with them. Correct the tree (R17, R18, R20) and let the section state only planned figures.
+     - Partly done. Run r11's routed figures (clk_sys 3.553 to 4.702 ns, skew 1.149 ns) are in the record of run
+       r12 and on signoff/pending. Not yet done: correct the tree (R17, R18, R20) and let the section state only
+       planned figures.
      - cts_clocks.txt of the next run, then scripts/check_clock_tree.tcl at ss in func and capture on its routed
        database
      - open
@@ -487,9 +488,11 @@ The power and IR run is not yet run.
        by the Levels text) and the root pad cells have no row. The table Sizes and margins gives a different
        figure (3.2 ns budget, 0.3 ns of 3.5).
      - high
-     - Not yet done. Derive the budget from the limit downward. First take a routing allowance from the estimate and the
-       extracted figure of one tree, then the balance window, then the levels. Add rows for the bank buffer and the
-       pads, and give one figure in the table Sizes and margins.
+     - Partly done. The tree stage estimates clock wires at the figures extracted on run r11's routed tree (run
+       r12), and the section says that the budget does not hold. Not yet done: derive the budget from the limit
+       downward, with a routing allowance from the estimate and the extracted figure of one tree, then the balance
+       window, then the levels. Add rows for the bank buffer and the pads, and give one figure in the table Sizes
+       and margins.
      - one run that writes cts_clocks.txt and runs the clock tree check at ss on the same tree after routing
      - open
    * - R18
@@ -523,8 +526,8 @@ The power and IR run is not yet run.
        buffers of a domain are all given the mux position (lines 208, 277 and 280), so they are certain to
        move. The section Balance does not say any of this, and its figures describe the tree before legalization.
      - moderate
-     - Not yet done. Legalize the tree before the balance and balance on legal positions, then report after the repair.
-       State this order in the section.
+     - Partly done. The tree is legalized before the balance (run r12), and the section Balance says so. Not yet
+       done: report the clk_sys rows before and after the repair.
      - one run that writes the clk_sys rows before and after legalization
      - open
    * - R21

@@ -895,19 +895,19 @@ check ``clocks`` holds the slew at every register and macro clock pin to 150 ps 
 constraints hold every pin of a tree to 0.5 ns at ss.
 
 Each domain has its own tree from the root mux of its controller, built by flow/cts.tcl. The tree is planned per
-level from the slow Liberty (``sky130_fd_sc_hd__ss_100C_1v60``) and from the wire parasitics of flow/rc.tcl on
-met4 (0.116 ohm and 0.129 fF per um). Every level is a ``clkbuf_16``, whose delay at ss is about 0.23 ns plus
-1.05 ns per pF of load. Leaves are bounded by diameter (width plus height of their sinks) as well as by count,
+level from the slow Liberty (``sky130_fd_sc_hd__ss_100C_1v60``) and from the clock wire figures of flow/rc.tcl
+(0.29 ohm and 0.20 fF per um, as extracted on a routed tree at max RC). Every buffer level is a ``clkbuf_16``,
+whose delay at ss is about 0.23 ns plus 1.05 ns per pF of load. Leaves are bounded by diameter (width plus height of their sinks) as well as by count,
 so sparse sinks get small leaves of their own instead of hanging on long leaf nets.
 
 Pins and controllers
 --------------------
 
-The gate and mux of each controller are moved beside their clock pin, just inside the core, so the pin feed is
-one ``clkbuf_16`` at the pin and a wire of about 20 um. The wrappers' ``sdlclkp_2`` and ``mux2_2`` are swapped
+The gate and mux of each controller are moved beside their clock pin, just inside the core, and the gate's
+``CLK`` is on the pin net itself, a wire of about 20 um. The wrappers' ``sdlclkp_2`` and ``mux2_2`` are swapped
 for ``sdlclkp_4`` and ``mux2_8`` at the clock tree stage, because the x2 cells are too weak for a domain root at
-ss. The controllers' own registers run on the raw clock and are fed from the pin buffer in groups of 150 um,
-each group more than 300 um away on its own repeated wire.
+ss. The controllers' own registers run on the raw clock and are fed from a ``clkbuf_16`` at the pin in groups of
+150 um, each group more than 300 um away on its own repeated wire.
 
 .. list-table:: Clock pins and roots
    :header-rows: 1
@@ -942,11 +942,11 @@ Levels
      - drives
      - planned
      - estimate
-   * - pin feed
-     - ``clkbuf_16`` at the pin
-     - gate ``CLK`` and the controller register groups, about 20 fF
-     - 0.28 ns
-     - 0.27 ns
+   * - pin
+     - port driver (``buf_2``) on the pin net
+     - gate ``CLK`` and the feed buffer of the controller registers, about 17 fF
+     - 0.10 ns
+     - 0.11 ns
    * - controller
      - ``sdlclkp_4`` and ``mux2_8``, abutted
      - mux input, then up to 9 root buffers (about 80 fF)
@@ -975,7 +975,8 @@ Levels
 
 The estimates are read from the placed database of the current floorplan on placement parasitics. Every macro
 clock pin (``clk0`` and ``clk1``) has a leaf of its own beside the pin, outside the macro, so no leaf net runs
-along a channel. A cluster of one branch or leaf gets no buffer of its own at the level above. When a domain has
+along a channel. A cluster of one leaf or branch gets a buffer of its own at the level above too, so every
+register sees the same number of levels. When a domain has
 more than 8 trunks, the 5 farthest root buffers stay on the mux and the others are driven in groups of 6 by one
 more buffer beside the mux. That buffer costs the nearer trunks 0.3 ns, which the balance would add anyway.
 
@@ -985,7 +986,7 @@ because the gate and the buffer behind it take about the time of a trunk and a b
 ``CLK`` pin arrives 1.0 to 1.5 ns before its registers, so a skew taken over gate pins and registers together
 cannot fall below that figure.
 
-.. list-table:: clk_sys insertion budget at ss, latest sink before balance
+.. list-table:: clk_sys insertion budget at ss, latest sink before balance (estimate of run r11 on met4 wire figures)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -1014,16 +1015,18 @@ cannot fall below that figure.
      - 3.34 ns
      - 3.50 ns
 
-The trunk and branch of the east strip carry more wire than planned (slew 0.29 to 0.32 ns at their loads), so
-the latest clk_sys sink meets the limit on the placement estimate with no margin, and the padding of the other
-branches ends 0.07 ns above it. The clk_ro tree has the same levels over at most 2.8 mm, with its latest sink at
-about 3.2 ns.
+The budget does not hold. Routed trees carry 1.5 to 1.7 times the wire capacitance of the met4 figures, and
+trunk and root wires that the tree draws across the macro field are routed around it, since the ring abstract
+blocks every routing layer. On the measured wire figures the latest clk_sys sink is at 4.06 ns on the tree
+stage's estimate and 4.15 ns at global route (run r12), and run r11's routed tree reached 4.70 ns. The clk_ro tree
+has the same levels over at most 2.8 mm.
 
 Balance
 -------
 
-The regions are balanced by the latest sink of each branch, not by a mean. After the tree is built the tree
-stage times it once on placement estimates in functional mode. For every trunk and branch, and for the root
+The regions are balanced by the latest sink of each branch, not by a mean. After the tree is built and legalized
+the tree stage times it once on placement estimates in functional mode, so the balance sees the positions that
+the buffers keep. For every trunk and branch, and for the root
 buffers of the whole domain, the latest sink below each child is compared with the latest of its siblings. An
 earlier child gets delay cells at its input until it is within 0.11 ns. The cells and their delays at ss into
 one tree buffer are ``clkdlybuf4s50_2`` (0.95 ns), ``clkdlybuf4s25_2`` (0.56 ns), ``clkdlybuf4s15_2``

@@ -95,8 +95,8 @@ proc centroid {items} {
   outside_macros [list [expr {round($sum_x / [llength $items])}] [expr {round($sum_y / [llength $items])}]]
 }
 
-# Repeaters from point from to the pin target, at least every 1,600 um, where a clkbuf_16 still gives
-# under 0.4 ns of slew at the slow corner on the placement estimate. With first at 0 the first one stands
+# Repeaters from point from to the pin target, at least every 1,600 um. A routed root net of 1,400 um of
+# run r11 (0.32 pF) gave its clkbuf_16 0.50 ns of slew at the slow corner, the tree limit. With first at 0 the first one stands
 # beside the driver. insert_buffer appends a number to the names it is given, so each new buffer is found
 # from its load.
 proc repeat_to {target from to first name} {

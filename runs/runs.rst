@@ -108,13 +108,36 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - 775,177 (53% with macros)
    * - r11 closure, first round
      - 09298e1
-     - global route in four tries on the new floorplan and clock tree, then detailed route of the fourth
-     - placement: met; global route, fourth try: -0.784 (reset bound), clk_sys -0.272
-     - global route, fourth try: -267.1
-     - not judged
+     - global route in four tries on the new floorplan and clock tree, then detailed route of the fourth; its
+       ECO round stopped in the incremental global route, and the routed layout before it went through the
+       whole sign-off run (r12 record)
+     - placement: met; global route, fourth try: -0.784 (reset bound), clk_sys -0.272; routed, sign-off:
+       -2.002 at ss (now[0] to gate_enable[4])
+     - global route, fourth try: -267.1; routed, sign-off, ss: -20.3 on 24 endpoints
+     - routed, sign-off: -0.090 at ss, -0.152 at tt, -0.116 at ff (4 to 13 endpoints)
      - 10,624, 6,244, 7,308 and 61
      - 0 router violations, 1,130 antenna nets before the ECO round
      - not recorded
+   * - r12 closure, second round
+     - 09298e1
+     - global route at d92079e: reset bound from the pin, clock wires at measured figures, tree of even depth;
+       not routed (see its record)
+     - tree stage: +0.061; global route: -1.793 (time_sync, hold delay cell on the input); reset bound +0.777
+     - global route: -15.9
+     - tree stage: met at ff
+     - 52, along the north edges of rings 5 and 2
+     - not routed
+     - not recorded
+   * - r13 signal wire figures
+     - 09298e1
+     - global route at four threads, r12 with signal wires estimated at r11's extracted figures; change not
+       kept (r12 record)
+     - tree stage: -0.527; global route: -0.686
+     - global route: -3.8
+     - global route: -0.037 at ff
+     - 6,027, east half of the upper read channel and over rings 5 and 7
+     - not routed
+     - 3,129,046 with macros (53%)
 
 Three reports read run r10's final layout and sign-off folder without changing them: the hand-off views read back
 through LEF and Liberty (r10_views_readback.rst), the growth of cell area by class (r10_area_account.rst), and the

@@ -7,7 +7,7 @@ macros), histograms them in 80 bins of one eighth cycle, finds the leading time 
 trigger word east 18 cycles after its time slice. On a trigger accept it reads the matching hits back out of the
 rings on the 62.5 MHz link clock. An AHB-Lite slave on the north edge holds the configuration.
 
-![final layout of run r10: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r10_layout.png)
+![routed layout of run r11 before its ECO round: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r11_layout.png)
 
 The [specification](doc/spec.rst) gives the design with its floorplan and clocking, the
 [interface specification](doc/interface.rst) every port and register, the [integration notes](doc/integration.rst)
@@ -19,60 +19,63 @@ run that covers it. The [runs](runs/runs.rst) table leads to the run records.
 The block is **not signed off**. RTL, testbench and flow are at full size, and every stage from synthesis through
 GDS, the ECO round, the hand-off views and sign-off is scripted.
 
-The last routed layout and whole sign-off run are those of run r10 ([record](runs/r10_clean_checkout.rst)): `make
-signoff` in a fresh clone, RTL 16408fc, flow at 5835b3d, ending **SIGNOFF OPEN** with 25 checks passed and four open
-(antenna, slack, clocks, electrical). Since then the locked limits changed (scan port budgets in shift only, a die
-area goal), the clock controller was fixed for design review row D13 (RTL 09298e1), and the floorplan, placement
-and clock tree were reworked for the misses of r10. Run r11 ([record](runs/r11_closure.rst), fourth try at commit
-aafde75) took them through global route, which reached 61 overflow (r10: 273), and detailed route, which ended without a
-violation. The ECO round and sign-off of that layout are not run yet. The figures
-below name their run and commit.
+The last whole sign-off run judged the routed layout of run r11 before its ECO round (`6_final`, RTL 09298e1,
+flow at aafde75; [record](runs/r12_closure.rst)). It ends with antenna, slack and electrical open and 27 checks
+passed, among them DRC, LVS, equivalence, gate-level simulation, crossings, placement, routing, power, IR drop and
+`clocks`. Its figures are those of runs/signoff.csv. The ECO round that repairs the antenna, slew and hold misses
+of that layout was stopped after 2 h 37 min in its incremental global route. Run r12 (commit d92079e) took three
+flow fixes to global route: the reset bound in the flow counts from the pin (r11: -0.784 ns, now met), clock wires
+are estimated at their extracted figures, and the tree has the same depth everywhere. It ended at 52 overflow and
+-1.793 ns on `time_sync` and was not routed. The figures below name their run and commit.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 | r10 sign-off, 16408fc; bench also passes on 09298e1 |
-| trigger latency, min and max | at most 19, constant | 18 and 18 | r10 sign-off, 16408fc ([table](runs/r10_latency.rst)) |
-| bench runs | all pass | 18 of 18 items | 09298e1 (CI) |
+| throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 | r11 sign-off, 09298e1 |
+| trigger latency, min and max | at most 19, constant | 18 and 18 | r11 sign-off, 09298e1 ([table](runs/r10_latency.rst) of r10) |
+| bench runs | all pass | 18 of 18 items | r11 sign-off, 09298e1 |
 | mutants, all modules | 26 of 30 | 30 of 30 | 09298e1 (CI) |
 | mutants, control logic | 14 of 20 | 19 of 20 (the survivor cannot be told apart at the ports, review row M2) | 09298e1 (CI) |
 | coverage, lines and branches | 90% | 99.7% and 99.6% | 09298e1 (CI) |
 | clock controller pulses, every mode transition | two full pulses, none under 45% | 50% narrowest, 2 pulses per request | tests/clock_pulses, 09298e1 |
-| cells | at most 74,000 | 42,701 synthesized | r11, 09298e1 |
+| cells | at most 74,000 | 42,693 synthesized | r11 sign-off, 09298e1 |
 | die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.98%) | r11, fixed at RTL freeze |
 | ring output first load at placement | about 20 um | 17 to 21 um mean, 25.6 um worst (r10: up to 291 um) | r11, aafde75 |
-| setup at placement, ss | met | met in every clock group | r11, aafde75 |
-| clk_sys, clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | tree stage estimates 3.751 / 0.604 ns and 3.201 / 0.259 ns; routed r10: 4.996 / 1.506 and 3.207 / 0.808 | r11 fourth try, aafde75; r10 own check |
-| clock pin slew at tt | 150 ps | 0 pins over on tree estimates (r11 second try, timed at tt outside the flow); 1,024 pins, up to 354 ps, routed r10 | r11; r10 sign-off |
-| global route | no overflow | 61 (r11, fourth try); 273 (r10) | r11, aafde75; r10 |
-| setup at global route, ss | met | -0.272 ns on clk_sys (time_sync); -0.784 ns on the 10 ns reset bound | r11, aafde75 |
-| detailed route | no violation | 0 (r11, 52 min, 5.97 m of wire against r10's 6.32 m); 1,130 antenna nets before the ECO round | r11, aafde75 |
-| DRC, LVS, antenna | clean | r10: DRC and LVS pass, 2 antenna nets after the ECO round | r10 sign-off, 5835b3d |
-| setup, hold, removal, recovery in every mode, ss and tt | met | r10: setup -1.964 ns from the scan budget of every mode (since moved to shift only); removal in shift -0.633 ns; recovery in capture -0.223 ns; hold met | r10 sign-off, 5835b3d |
-| electrical limits | none over | r10: 1,361 slew and 195 capacitance pins at ss | r10 sign-off, 5835b3d |
-| gate-level simulation, equivalence, crossings, placement, DRC, LVS | pass | pass on r10's layout | r10 sign-off, 5835b3d |
-| power on the workload, static IR drop | reported; 3% | 115.3 mW; 0.23% and 0.22% | r10 sign-off, 5835b3d |
+| setup at placement, ss | met | met in every clock group | r11 and r12 |
+| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | routed 3.553 to 4.702 ns, skew 1.149 ns (r11); 4.060 ns and 0.460 ns at the tree stage, 4.149 ns and 0.831 ns at global route (r12) | own check on r11's routed layout; r12, d92079e |
+| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | routed 3.314 to 3.792 ns, skew 0.479 ns (r11); 3.550 ns and 0.374 ns at the tree stage (r12) | as above |
+| clock pin slew at tt, port registers at the mean | sign-off `clocks` | pass | r11 sign-off (routed, before the ECO round) |
+| global route | no overflow | 52 (r12), 61 (r11, fourth try), 273 (r10) | r12, d92079e |
+| setup at global route, ss | met | -1.793 ns on clk_sys (time_sync, hold delay cell on the input); reset bound +0.777 ns | r12, d92079e |
+| detailed route | no violation | 0 (r11, 52 min, 5.97 m of wire) | r11, aafde75 |
+| DRC, LVS | clean | pass | r11 sign-off |
+| antenna | clean | 1,130 nets before the ECO round | r11 sign-off |
+| setup, hold, removal, recovery in every mode, ss and tt | met | setup -2.002 ns at ss in func and capture (now[0] to gate_enable[4], 24 endpoints); hold -0.090 ns at ss, -0.152 ns at tt, -0.116 ns at ff (4 to 13 endpoints); removal and recovery met | r11 sign-off |
+| electrical limits | none over | 5,265 slew pins at ss (worst 2.86 ns), 259 at tt; 5 capacitance pins at ss | r11 sign-off |
+| gate-level simulation, equivalence, crossings, placement | pass | pass | r11 sign-off |
+| power on the workload, static IR drop | reported; 3% | 113.5 mW; 0.23% and 0.21% | r11 sign-off |
 | hand-off views read back | model within 50 ps of flat | LEF and Liberty link; model up to 0.474 ns optimistic | r10 views ([record](runs/r10_views_readback.rst)) |
 | four-state reset, scan shift, floorplan | pass | pass | own checks on r10's layout; floorplan check on r11's placement |
 
 Closed: specification and review table, reference model, full-size RTL with the controller fix of row D13,
 self-checking testbench with twelve runs, mutants, coverage and the pulse simulation over every mode transition
 (all in CI), constraints for func, shift and capture under the current locked limits, the fixed outline, the
-floorplan with the read-data registers beside the rings, the rebuilt clock tree stage, the ECO round, hand-off views
+floorplan with the read-data registers beside the rings, the tree stage with measured wire figures, hand-off views
 with a readback check, the committed pin table (checked in CI), the area account and the latency tables.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Global route overflow on the new floorplan: 61 in run r11's fourth try, along two macro edges. The five channels
-  compete for the 460.9 um that the frozen outline leaves beside the rings, and the first three tries moved the
-  overflow to whichever channel had lost height.
-- Setup at global route: the 10 ns bound of the reset pins (-0.784 ns, rst_sys_n into the clk_ro side of ring 0)
-  and the time_sync input (-0.272 ns), both left to the ECO round.
-- Everything after detailed route for the current RTL and floorplan: fill, GDS, the ECO round (1,130 antenna nets
-  to repair), equivalence, gate-level simulation, timing in every mode, clocks, electrical limits, DRC and LVS, the
-  own checks of the final layout and the release. The last sign-off figures are run r10's.
-- clk_sys insertion 0.25 ns over 3.5 ns and skew 0.004 ns over 0.6 ns already on the tree stage's estimates (run
-  r11, fourth try), with no allowance for routing (design review, rows R16 to R18).
+- The ECO round on a routed layout of the current RTL: on r11 it stayed in `global_route -end_incremental` for
+  2 h 37 min, where run r10's round had finished in 70 minutes. Antenna, slew, capacitance and hold of the routed
+  layout wait for it.
+- Clock trees: clk_sys insertion and skew over their limits after routing. Routed clock wires carry 1.5 to 1.7
+  times the capacitance of the old estimate, and trunk and root wires drawn across the macro field are routed
+  around it, since the ring abstract blocks met1 to met4.
+- Routed signal nets carry about 1.6 times the estimated capacitance, which gives the 5,265 slew pins after
+  routing. Estimating them at the extracted figures before routing (run r13) crowded the upper read channel with
+  repair repeaters and overflowed global route by 6,027.
+- Global route overflow (52 along the north edges of rings 5 and 2) and setup on `time_sync` at global route.
 - The Liberty model of the hand-off views is optimistic against flat timing (no on-chip variation in the model).
+- Release 1.0: no layout of the current RTL has been through the ECO round, so the release run was not started.
 
 ## RTL freeze
 
