@@ -89,8 +89,9 @@ final=6_final``, with ``--record`` for runs/signoff.csv). The verdict line of th
     SIGNOFF FAIL ctu (not signed off): 26 passed; failed: clocks, record; open: antenna, slack, electrical; not applicable: frozen, levels, faults
 
 ``clocks`` failed only because its pending row, written for run r10's layout, no longer matched a miss, and
-``record`` because the figures differ from run r10's. Both are settled in the repository: the row is gone and
-the figures are recorded.
+``record`` because the figures differ from run r10's. With the row removed, the run with ``--record`` ends::
+
+    SIGNOFF OPEN ctu (not signed off): 27 passed; open: antenna, slack, electrical; not applicable: frozen, levels, faults, record
 
 .. image:: r11_layout.png
 

@@ -20,9 +20,9 @@ The block is **not signed off**. RTL, testbench and flow are at full size, and e
 GDS, the ECO round, the hand-off views and sign-off is scripted.
 
 The last whole sign-off run judged the routed layout of run r11 before its ECO round (`6_final`, RTL 09298e1,
-flow at aafde75; [record](runs/r12_closure.rst)). It ends with antenna, slack and electrical open and 27 checks
-passed, among them DRC, LVS, equivalence, gate-level simulation, crossings, placement, routing, power, IR drop and
-`clocks`. Its figures are those of runs/signoff.csv. The ECO round that repairs the antenna, slew and hold misses
+flow at aafde75; [record](runs/r12_closure.rst)). It ends **SIGNOFF OPEN** with antenna, slack and electrical
+open and 27 checks passed, among them DRC, LVS, equivalence, gate-level simulation, crossings, placement, routing,
+power, IR drop and `clocks`. Its figures are those of runs/signoff.csv, recorded by that run on the tree of commit 56c0baa. The ECO round that repairs the antenna, slew and hold misses
 of that layout was stopped after 2 h 37 min in its incremental global route. Run r12 (commit d92079e) took three
 flow fixes to global route: the reset bound in the flow counts from the pin (r11: -0.784 ns, now met), clock wires
 are estimated at their extracted figures, and the tree has the same depth everywhere. It ended at 52 overflow and
