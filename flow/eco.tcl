@@ -59,8 +59,11 @@ foreach net [$block getNets] {
 }
 
 # timing repair on the extracted parasitics
+# The incremental route takes the congestion that the edits leave, for the detailed route to mend. Without
+# that it went on rerouting for 2 h 37 min on run r11 (10,970 nets), where with it the route ended in about
+# 10 minutes.
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # a buf_4 beside each unbuffered output port drives the port alone; legalization below finds its site
 set core [$block getCoreArea]
@@ -170,11 +173,36 @@ foreach net [$block getNets] {
   }
 }
 puts $report "nets routed again: $rerouted"
-global_route -end_incremental -congestion_report_file $results/reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $results/reports/eco_congestion.rpt
 
 global_connect
 set drc_report $results/reports/eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+
+# A pin that the edits left without an access point stops the router (DRT-1231, run r11), on a net that the
+# round did not touch. That net loses its wires as well and the route runs again.
+proc route_again {block drc_report log} {
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {tee -file $log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
+      return
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      error $message
+    }
+    regexp {^(.*)/([^/]+)$} $pin -> name term
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $name]] }
+    set net [[$inst findITerm $term] getNet]
+    puts $::report "detailed route stopped at $pin without an access point, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  error "detailed route stopped five times on pins without an access point"
+}
+set route_log $results/logs/eco_detailed_route.log
+route_again $block $drc_report $route_log
 
 # Tie cells keep one free site on each side (npc.2). The diodes of the antenna repair are not placed
 # with that padding: in run r08 one stood beside a tie cell and the placement check after fill failed.
@@ -211,7 +239,7 @@ proc padding_violators {block} {
 # legalizes the named cells with every other cell locked, and strips the wires of the nets of the cells
 # that moved; returns the number of moved cells
 proc legalize_with_padding {block names} {
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   set movable {}
   foreach name $names {
     set inst [$block findInst $name]
@@ -240,7 +268,7 @@ proc legalize_with_padding {block names} {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
   return $moved
 }
 
@@ -252,13 +280,13 @@ for {set round 1} {$round <= 5} {incr round} {
     puts $report "antenna round $round: [llength $violators] cells beside tie cells, moved [legalize_with_padding $block $violators]: $violators"
   }
   global_connect
-  detailed_route -output_drc $drc_report -verbose 1
+  route_again $block $drc_report $route_log
 }
 set violators [padding_violators $block]
 if {$violators ne ""} {
   puts $report "after the antenna rounds: [llength $violators] cells beside tie cells, moved [legalize_with_padding $block $violators]: $violators"
   global_connect
-  detailed_route -output_drc $drc_report -verbose 1
+  route_again $block $drc_report $route_log
 }
 check_antennas -report_file $results/reports/eco_antennas.txt
 

@@ -77,8 +77,20 @@ Lines from ``build/ctu/reports/eco.txt``::
     after the second repair and legalization: 1144 slew and 3 capacitance violations
     nets routed again: 10970
 
-The cause is not found. The incremental route has no congestion iteration limit of its own and starts from r11's
-global route, which had ended at 61 overflow.
+With ``-verbose`` the stalled route prints ``rerouting 2662 nets`` and then nothing more. The incremental router
+keeps adding the nets that cross congested GCells and routing them again until no overflow is left, which can take
+thousands of iterations, and r11's global route had already ended at 61 overflow. The round now runs the
+incremental route with ``-allow_congestion`` and at most 5 congestion iterations, and leaves the rest to the
+detailed route. Tried on r11's routed layout at six threads, the incremental route then ended in about ten
+minutes (final congestion of the rerouted nets 277 over the four layers), and the detailed route stopped at once
+on a pin without an access point::
+
+    [ERROR DRT-1231] Pin cfg_mask\[444\]_reg/RESET_B does not have access point
+
+That pin's net (``split_net172``) was not among the rerouted ones. The round now catches the error, destroys the
+named net's wires and runs the detailed route again, at most five times; in the trial the second start passed
+that point and began with 28,974 violations after its first iteration. The trial had not finished when this
+record was written.
 
 Sign-off of run r11's routed layout
 -----------------------------------
