@@ -67,8 +67,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The ECO round on a routed layout of the current RTL: on r11 it stayed in `global_route -end_incremental` for
   2 h 37 min, where run r10's round had finished in 70 minutes. The round now lets that route end with
   congestion (about ten minutes on r11) and recovers its detailed route from a pin without an access point
-  (DRT-1231), but it has not been run to its end. Antenna, slew, capacitance and hold of the routed layout wait
-  for it.
+  (DRT-1231); in a trial on r11 its detailed route then ended clean, but the first antenna round stopped on
+  DRT-0352, since the antenna repair's own incremental route saves guides flagged as congested. Antenna, slew,
+  capacitance and hold of the routed layout wait for it.
 - Clock trees: clk_sys insertion and skew over their limits after routing. Routed clock wires carry 1.5 to 1.7
   times the capacitance of the old estimate, and trunk and root wires drawn across the macro field are routed
   around it, since the ring abstract blocks met1 to met4.
