@@ -90,14 +90,15 @@ on a pin without an access point::
 That pin's net (``split_net172``) was not among the rerouted ones. The round now catches the error, destroys the
 named net's wires and runs the detailed route again, at most five times. In the trial the second start passed
 that point and ended with no violation after 12 iterations (28,974, 5,150, 4,199, 773, 243, 114, 55, 15, 11, 11,
-2, 0), in about half an hour at six threads (25 minutes of it in the iterations). The first antenna round then found 1,093 nets, and its detailed route
-stopped before routing::
+2, 0), in about half an hour at six threads (25 minutes of it in the iterations). The first antenna round then
+found 1,093 nets, and its detailed route stopped before routing::
 
     [ERROR DRT-0352] Input route guides are congested.
 
-``repair_antennas`` routes its diodes' nets by an incremental global route of its own, without
-``-allow_congestion``, so the guides that it saves carry the congestion flag that the detailed router refuses.
-The round therefore still stops in its first antenna round. Not fixed in this round.
+The likely cause, read from the order of the messages and not tested, is that ``repair_antennas`` routes the
+diodes' nets by an incremental global route of its own without ``-allow_congestion``, so the guides that it saves
+carry the congestion flag that the detailed router refuses. The round therefore still stops in its first antenna
+round. Not fixed in this round.
 
 Sign-off of run r11's routed layout
 -----------------------------------
