@@ -272,9 +272,13 @@ proc legalize_with_padding {block names} {
   return $moved
 }
 
+# repair_antennas sets the router's congestion allowance from its own flag, and the guides it saves are
+# marked congested where the last global route ended with overflow and the allowance is off. The detailed
+# route then refuses them (DRT-0352, the trial on run r11's routed layout), so the repair takes the same
+# allowance as the incremental routes above.
 for {set round 1} {$round <= 5} {incr round} {
   if {![check_antennas -report_file $results/reports/eco_antennas_$round.txt]} break
-  if {![repair_antennas -ratio_margin 10]} break
+  if {![repair_antennas -ratio_margin 10 -allow_congestion]} break
   set violators [padding_violators $block]
   if {$violators ne ""} {
     puts $report "antenna round $round: [llength $violators] cells beside tie cells, moved [legalize_with_padding $block $violators]: $violators"
