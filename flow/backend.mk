@@ -88,6 +88,7 @@ own-checks: views
 	run scan_shift tests/scan_shift/run.sh $(RESULTS)/$(FINAL).odb $(RESULTS)/scan_chains.txt; \
 	run reset_xcheck tests/reset_xcheck/run.sh; \
 	run clock_pulses tests/clock_pulses/run.sh all; \
+	run clock_pulses_final env BUILD_DIR=$(RESULTS)/pulses_final tests/clock_pulses/run.sh final $(HANDOFF)/ctu.v; \
 	run floorplan env CHECK_ODB=$(RESULTS)/$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl; \
 	run pin_order $(MAKE) check-pin-order PIN_ODB=$(RESULTS)/$(FINAL).odb; \
 	run clock_tree $(MAKE) check-clock-tree FINAL=$(FINAL); \

@@ -83,7 +83,13 @@ module clock_pulses_tb;
   reg  test_mode = 1'b0;
   wire clk_root;
 
+`ifdef FINAL_NETLIST
+  final_root #(
+    .PERIOD_PS (PERIOD_PS)
+  ) dut (
+`else
   ctu_clock_ctrl dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_clk  (scan_clk),
