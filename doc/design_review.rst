@@ -475,8 +475,10 @@ The power and IR run is not yet run.
        cells.
      - high
      - Partly done. Run r11's routed figures (clk_sys 3.553 to 4.702 ns, skew 1.149 ns) are in the record of run
-       r12 and on signoff/pending. Not yet done: correct the tree (R17, R18, R20) and let the section state only
-       planned figures.
+       r12 and on signoff/pending. The section Clock tree now states only the plan and its derived figures, and it
+       states that the planned levels take 4.52 ns where the insertion budget leaves 2.98 ns, and that routing and
+       one balanced level already take 0.70 ns of the 0.6 ns skew limit (R17, R18). Not yet done: a tree that
+       meets both budgets (R18, R20).
      - cts_clocks.txt of the next run, then scripts/check_clock_tree.tcl at ss in func and capture on its routed
        database
      - open
@@ -488,13 +490,14 @@ The power and IR run is not yet run.
        by the Levels text) and the root pad cells have no row. The table Sizes and margins gives a different
        figure (3.2 ns budget, 0.3 ns of 3.5).
      - high
-     - Partly done. The tree stage estimates clock wires at the figures extracted on run r11's routed tree (run
-       r12), and the section says that the budget does not hold. Not yet done: derive the budget from the limit
-       downward, with a routing allowance from the estimate and the extracted figure of one tree, then the balance
-       window, then the levels. Add rows for the bank buffer and the pads, and give one figure in the table Sizes
-       and margins.
+     - The section Clock tree, subsection Insertion budget, derives the budget from the 3.5 ns limit downward:
+       0.37 ns for routing (latest clk_sys sink of run r11's tree 4.200 ns on the estimate and 4.702 ns extracted,
+       a ratio of 1.12), 0.15 ns for the balance window (0.05 ns at each of three levels) and 2.98 ns for the
+       levels. It has rows for the bank buffer (0.39 ns, on the nearer starts only) and the pad cells (none on the
+       latest path). The table Sizes and margins gives the one figure of 3.13 ns on the tree-stage estimate. The
+       section states that the levels at their bounds sum to 4.52 ns, so the plan cannot meet the limit (R16).
      - one run that writes cts_clocks.txt and runs the clock tree check at ss on the same tree after routing
-     - open
+     - changed
    * - R18
      - The section Balance says that an earlier child is padded until it is within 0.11 ns. flow/cts.tcl line 206
        inserts a cell only when its delay is at most the difference plus 0.05 ns, and the smallest cell is the
@@ -503,9 +506,15 @@ The power and IR run is not yet run.
        section gives for clk_sys, the skew can reach 0.79 ns against the 0.6 ns limit, and no skew budget is
        written.
      - high
-     - Not yet done. Write a skew budget (spread within a leaf, balance window, routing allowance) that sums to at most
-       0.6 ns. Add a delay cell of about 0.1 ns to the pad list or reduce the leaf spread, and state the
-       tolerance that the script really gives.
+     - Partly done. The subsection Balance states the tolerance that flow/cts.tcl applies: a child at least
+       0.11 ns early takes cells of 0.95, 0.56, 0.44 and 0.22 ns while each is at most the difference plus
+       0.05 ns, so it ends between 0.17 ns early and 0.05 ns late, a window of 0.22 ns. It also states that the
+       children below a padded root start are compared with a target that the start's pad has already passed,
+       since all targets are taken before the first cell. The subsection Skew budget gives 0.48 ns for routing
+       (run r11's tree, 0.672 ns on the estimate and 1.149 ns extracted), 0.22 ns per balanced level, under
+       0.01 ns within a leaf and 0.14 ns below a window-sum gate, and states that routing and one level already
+       take 0.70 ns. Not yet done, in flow/cts.tcl: a finer pad cell, targets taken again below each padded
+       level, and a tree whose budget closes.
      - cts_clocks.txt rows ``west``, ``east``, ``ring`` and ``gated``, and the routed clock tree check at ss
      - open
    * - R19
@@ -515,10 +524,14 @@ The power and IR run is not yet run.
        groups of 6, 6, 6, 3 and 4. In 4_cts.odb the root mux drives 10 ``clkbuf_16`` inputs (5 bank, 1 root and
        4 pad buffers), where the controller row allows up to 9 root buffers and about 80 fF.
      - moderate
-     - Not yet done. Write the rule as the script applies it (roots are trunks and gates, groups of at most 6 by halving) and
-       give the mux load with the root pads included, or change the script to match the text.
+     - The subsection Levels gives the rule as the script applies it. The root starts are the trunks and the
+       window-sum gates, the 5 farthest stay on the mux once there are more than 8, and the others are halved in
+       order of distance into groups of at most 6 (6, 6, 6, 3 and 4 for the 30 starts of clk_sys in run r12).
+       The clk_sys mux drives 10 inputs, a padded start presenting its outermost pad in place of its repeater,
+       about 95 fF with 100 um of wire, and the table Levels gives its delay (0.48 ns) and the bank buffer's
+       (0.39 ns, 65 fF).
      - cts.log counts and the fanout of ``u_clkctl_sys/u_mux/u_cell`` in 4_cts.odb
-     - open
+     - changed
    * - R20
      - The balance times the tree at the positions given to ``insert_buffer`` (line 294). Then
        ``detailed_placement`` (line 379) moves cells by up to 181.3 um (cts.log), and the setup and hold repair and
@@ -526,8 +539,10 @@ The power and IR run is not yet run.
        buffers of a domain are all given the mux position (lines 208, 277 and 280), so they are certain to
        move. The section Balance does not say any of this, and its figures describe the tree before legalization.
      - moderate
-     - Partly done. The tree is legalized before the balance (run r12), and the section Balance says so. Not yet
-       done: report the clk_sys rows before and after the repair.
+     - Partly done. The tree is legalized before the balance (run r12). The subsection Balance states that each
+       pad is placed at its child's position and legalized after the balance, and that the repair and a second
+       legalization follow before the report, so the balance does not see the final positions. Not yet done: the
+       clk_sys rows before and after legalization and repair.
      - one run that writes the clk_sys rows before and after legalization
      - open
    * - R21
@@ -538,8 +553,12 @@ The power and IR run is not yet run.
        has no slew. The last routed check at tt, on the earlier tree, gave 0.625 ns at
        ``u_store/g_ring[5].u_ring/u_sram/clk0``.
      - moderate
-     - Not yet done. Add the slew at tt and ss at each level to the Levels table, derived from the leaf load. Size the gated and
-       macro leaves for 150 ps at tt, and have the stage report the worst clock pin slew per level at tt.
+     - Partly done. The 150 ps is the bar of the sign-off check ``clocks``. The table Levels gives the slew at ss
+       and at tt of every level, derived from the Liberty tables at the planned loads and the measured wire
+       figures and marked as not measured. At their bounds a leaf gives 0.10 ns at tt, a gated leaf 0.14 ns and a
+       ring leaf 0.04 ns, and a root hop or trunk 0.53 ns at ss, over the 0.5 ns limit (hops up to about
+       1,500 um and trunks up to about 1,300 um meet it). Not yet done: the stage's own report of the worst clock
+       pin slew per level at tt (flow/corners.tcl reads no tt view) and a routed check at tt of the present tree.
      - sign-off ``clocks`` at tt, and the clock tree check at tt in func and capture
      - open
    * - R22
@@ -550,10 +569,13 @@ The power and IR run is not yet run.
        reason for either exclusion, and it does not say how paths between the controller registers and the
        domain are timed across that difference.
      - moderate
-     - Not yet done. Define the sink set once, with the reason for each exclusion. Name the paths between the controller
-       registers and the domain registers, or state that none exist.
-     - clock tree check log, and the sign-off setup and hold of those paths at ss and ff
-     - open
+     - The subsection Sinks defines the sink set once (register and ring clock pins behind the root mux) and gives
+       the reason for leaving out the gate ``CLK`` pins and the controller registers, which are eight per
+       controller, not seven. It states from rtl/ctu_clock_ctrl.v and its instantiation in ``u_clocks`` that no
+       path runs between the controller registers and the domain registers, and names the paths that the
+       controller registers do have.
+     - clock tree check log, and the sign-off setup and hold of each controller gate's enable at ss and ff
+     - changed
    * - R23
      - The section does not read as a reference manual. The subsection Routing rule is a history of runs r07 and
        r10 with a condition for the future, and the paragraph on hclk and scan_clk sits under it. The paragraph
@@ -561,7 +583,9 @@ The power and IR run is not yet run.
        one run and are already stale against cts_clocks.txt. The text also says every level is a ``clkbuf_16``,
        although the controller level is ``sdlclkp_4`` and ``mux2_8`` and the pads are delay cells.
      - low
-     - Not yet done. Keep the plan and its derived figures in the section. Move the estimates and the routing rule history to
-       the run records, and move hclk and scan_clk into the subsection Pins and controllers.
+     - The section keeps the plan and its derived figures. The per-level estimates of run r11 and the history of
+       the routing rule are in the record of run r12, hclk and scan_clk are in the subsection Pins and
+       controllers, and the subsection Levels names the cells of each level (port driver, ``sdlclkp_4`` and
+       ``mux2_8``, ``clkbuf_16``, delay cells).
      - reading of the section
-     - open
+     - changed

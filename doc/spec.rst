@@ -889,25 +889,62 @@ Clock tree
 ==========
 
 The trees of clk_sys and clk_ro must give at most 3.5 ns of insertion delay and at most 0.6 ns of skew at
-ss_100C_1v60, counted from the clock pin with the controller included, in func and capture. They are measured
-after routing on extracted parasitics by scripts/check_clock_tree.tcl at every corner and mode. The sign-off
-check ``clocks`` holds the slew at every register and macro clock pin to 150 ps at the typical corner, and the
-constraints hold every pin of a tree to 0.5 ns at ss.
+ss_100C_1v60, counted from the clock pin with the controller included, in func and capture. Both are judged after
+routing on extracted parasitics by scripts/check_clock_tree.tcl at every corner and mode, which also holds every pin
+of a tree to the 0.5 ns slew limit of the constraints. The sign-off check ``clocks`` holds the slew at every register
+and ring clock pin to 150 ps at the typical corner.
 
-Each domain has its own tree from the root mux of its controller, built by flow/cts.tcl. The tree is planned per
-level from the slow Liberty (``sky130_fd_sc_hd__ss_100C_1v60``) and from the clock wire figures of flow/rc.tcl
-(0.29 ohm and 0.20 fF per um, as extracted on a routed tree at max RC). Every buffer level is a ``clkbuf_16``,
-whose delay at ss is about 0.23 ns plus 1.05 ns per pF of load. Leaves are bounded by diameter (width plus height of their sinks) as well as by count,
-so sparse sinks get small leaves of their own instead of hanging on long leaf nets.
+Each domain has its own tree from the root mux of its controller, built by flow/cts.tcl and routed at the default
+rule. The tree is planned per level from the Liberty tables and from the clock wire figures of flow/rc.tcl (0.29 ohm
+and 0.20 fF per um), which were extracted at max RC on the routed tree of run r11 (record of run r12). Delays in this
+section are at ss_100C_1v60 with the 5% late derate of the constraints and include the wire of the net that a level
+drives. Slews are taken at the far end of that net, at ss and at tt_025C_1v80 with the same wire figures. These
+delays and slews are derived from the Liberty tables at the planned loads and are not measured.
+
+Sinks
+-----
+
+Insertion delay and skew are taken over the clock pins of the registers and of the rings (``clk0`` on clk_sys,
+``clk1`` on clk_ro) that the domain clock reaches through its root mux, with the window-sum registers behind their
+gates. The tree stage's report and the clock tree check count the same set. Two kinds of clock pin are left out.
+
+.. list-table:: Clock pins outside the sink set
+   :header-rows: 1
+   :widths: 36 64
+
+   * - pins
+     - reason
+   * - ``CLK`` of every clock gate (the controller's ``u_gate`` and the window-sum gates
+       ``u_trigger/u_window/g_slot[*].u_gate``)
+     - A gate samples no data of the domain, and its enable is timed by the gate's own setup and hold checks
+       against that pin. A window-sum gate is also started one level up so that its registers end level with the
+       domain leaves, which puts its ``CLK`` about 1.2 ns ahead of them.
+   * - the eight registers of each controller on the raw clock (``u_test_mode_sync``, ``u_scan_en_sync``,
+       ``scan_en_last``, ``pulses_left``, ``func_quiet``)
+     - They exchange no data with the domain registers, so their arrival against the domain sets no setup or hold
+       margin.
+
+A controller (rtl/ctu_clock_ctrl.v, instantiated twice in ``u_clocks``) takes only ``test_mode``, ``scan_en``, its
+domain's reset pin and the clocks, and its only output is the root clock. Its registers drive only the enable of
+their own gate and, from ``func_quiet``, the latch ``u_scan_ready`` on scan_clk. No path therefore runs between the
+controller registers and the domain registers in either direction. The controller registers have only these paths:
+the test and reset pins into them, the gate enable against the gate's ``CLK`` on the pin net, and ``func_quiet``
+into the latch, which is bounded in shift (section Timing constraints).
 
 Pins and controllers
 --------------------
 
-The gate and mux of each controller are moved beside their clock pin, just inside the core, and the gate's
-``CLK`` is on the pin net itself, a wire of about 20 um. The wrappers' ``sdlclkp_2`` and ``mux2_2`` are swapped
-for ``sdlclkp_4`` and ``mux2_8`` at the clock tree stage, because the x2 cells are too weak for a domain root at
-ss. The controllers' own registers run on the raw clock and are fed from a ``clkbuf_16`` at the pin in groups of
-150 um, each group more than 300 um away on its own repeated wire.
+The gate and mux of each controller are placed just inside the core beside their clock pin, and the gate's ``CLK``
+is on the pin net itself, a wire of about 20 um. The wrappers' ``sdlclkp_2`` and ``mux2_2`` are swapped for
+``sdlclkp_4`` and ``mux2_8`` at the tree stage, because the x2 cells are too weak for a domain root at ss. A
+``clkbuf_16`` at the pin feeds the controller's own registers. They are driven in groups within 150 um, and a group
+more than 300 um from the pin gets its own repeated wire.
+
+hclk takes the same levels from ``u_hclk_mux``, which is swapped to ``mux2_8`` as well and stays where placement put
+it, fed from its pin over a repeated wire when it is more than 300 um away. scan_clk is fed from a ``clkbuf_16`` at
+its pin to the three root muxes and the two ``u_scan_ready`` latches, each on its own repeated wire when it is more
+than 300 um away, and reaches the flops in shift through the domain trees. The insertion delay of hclk and scan_clk
+is not a target.
 
 .. list-table:: Clock pins and roots
    :header-rows: 1
@@ -929,122 +966,306 @@ ss. The controllers' own registers run on the raw clock and are fed from a ``clk
      - north edge
      - ``u_hclk_mux`` where placement puts it
      - register bank under the north pins
+   * - scan_clk
+     - south edge
+     - the second inputs of the three root muxes
+     - every flop, in shift
 
 Levels
 ------
 
-.. list-table:: Tree levels, with the delay at ss on the latest clk_sys path
+Behind the root mux every buffer is a ``clkbuf_16``. The pin is driven by the port driver of the constraints
+(``buf_2``), the controller level is ``sdlclkp_4`` and ``mux2_8``, the window-sum gates are ``sdlclkp_4``, and the
+balance pads are delay cells (section Balance).
+
+Registers are gathered into leaves of at most 20 within 160 um (width plus height of the cluster), by halving at the
+median across the longer side until both bounds hold, and each leaf buffer stands at its centroid. Every ring clock
+pin has a leaf of its own beside the pin, outside the macro. Leaves are gathered in the same way into branches of at
+most 8 within 500 um, and branches into trunks of at most 8 within 1,400 um. A cluster of one gets a buffer of its
+own at the level above too, so every register sees the same number of levels. Each window-sum gate is moved beside
+one buffer, which drives the gate's own leaves of at most 24 registers within 300 um.
+
+The trunks and the window-sum gates are the root starts of a domain. Each start has a repeated wire from a
+``clkbuf_16`` beside the mux, with repeaters evenly spaced and at most 1,600 um apart. When a domain has more than 8
+starts, the 5 farthest from the mux stay on it. The others, in order of distance, are halved until each group holds
+at most 6, and each group is driven by one more ``clkbuf_16`` beside the mux, the bank buffer. The 10 window-sum
+gates and the 20 trunks of clk_sys in run r12 make 30 starts, so 25 of them go to banks in groups of 6, 6, 6, 3 and
+4, and the mux drives 10 inputs (5 starts and 5 bank buffers). clk_ro (7 trunks in run r12) and hclk have no bank
+buffer.
+
+A padded start presents its outermost pad to the mux or bank in place of its repeater, either a ``clkbuf_16``
+(7.45 fF at ss) or a ``clkdlybuf4s`` cell (2.2 fF). With every input a ``clkbuf_16`` the 10 inputs of the clk_sys mux
+take 74.5 fF, and with 100 um of wire to the cells that legalization spreads around the mux the load is about 95 fF.
+A bank buffer drives at most 6 inputs, about 65 fF with the same wire.
+
+.. list-table:: Levels at their planned bounds (derived, not measured)
    :header-rows: 1
-   :widths: 13 24 35 14 14
+   :widths: 14 18 28 8 12 10 10
 
    * - level
-     - cell and place
-     - drives
-     - planned
-     - estimate
+     - cell
+     - drives, at most
+     - load
+     - delay at ss
+     - slew at ss
+     - slew at tt
    * - pin
-     - port driver (``buf_2``) on the pin net
-     - gate ``CLK`` and the feed buffer of the controller registers, about 17 fF
+     - port driver ``buf_2``
+     - gate ``CLK`` and feed buffer, 30 um
+     - 17 fF
+     - 0.23 ns
+     - 0.15 ns
      - 0.10 ns
-     - 0.11 ns
-   * - controller
-     - ``sdlclkp_4`` and ``mux2_8``, abutted
-     - mux input, then up to 9 root buffers (about 80 fF)
-     - 0.80 ns
-     - 0.77 ns
-   * - root
-     - ``clkbuf_16`` beside the mux, repeaters at most 1,600 um apart
-     - one repeated wire to one trunk, about 210 fF per hop
-     - 0.51 ns per hop
-     - 0.50 and 0.56 ns
+   * - controller gate
+     - ``sdlclkp_4``
+     - mux input, abutted
+     - 6 fF
+     - 0.34 ns
+     - 0.08 ns
+     - 0.04 ns
+   * - controller mux
+     - ``mux2_8``
+     - 10 inputs, 100 um
+     - 95 fF
+     - 0.48 ns
+     - 0.28 ns
+     - 0.17 ns
+   * - bank buffer
+     - ``clkbuf_16`` beside the mux
+     - 6 root starts, 100 um
+     - 65 fF
+     - 0.39 ns
+     - 0.13 ns
+     - 0.09 ns
+   * - root hop
+     - ``clkbuf_16``
+     - next repeater or the start, 1,600 um
+     - 328 fF
+     - 0.76 ns first, 0.87 ns second
+     - 0.53 ns
+     - 0.38 ns
    * - trunk
-     - ``clkbuf_16`` at the centroid of its branches
-     - up to 8 branches within 1,400 um, about 160 fF
-     - 0.47 ns
-     - 0.54 ns
+     - ``clkbuf_16`` at the centroid
+     - 8 branches within 1,400 um
+     - 340 fF
+     - 0.82 ns
+     - 0.53 ns
+     - 0.35 ns
    * - branch
-     - ``clkbuf_16`` at the centroid of its leaves
-     - up to 8 leaves within 500 um, about 125 fF
-     - 0.44 ns
-     - 0.46 ns
+     - ``clkbuf_16`` at the centroid
+     - 8 leaves within 500 um
+     - 160 fF
+     - 0.61 ns
+     - 0.27 ns
+     - 0.18 ns
    * - leaf
-     - ``clkbuf_16`` at the centroid of its sinks
-     - up to 20 sinks within 160 um, about 70 fF
-     - 0.33 ns
-     - 0.33 ns
+     - ``clkbuf_16`` at the centroid
+     - 20 registers within 160 um
+     - 79 fF
+     - 0.40 ns
+     - 0.15 ns
+     - 0.10 ns
+   * - ring leaf
+     - ``clkbuf_16`` beside the pin
+     - one ring clock pin, 15 um
+     - 10 fF
+     - 0.31 ns
+     - 0.06 ns
+     - 0.04 ns
+   * - window-sum gate
+     - ``sdlclkp_4`` beside its buffer
+     - its buffer, 10 um
+     - 9 fF
+     - 0.42 ns
+     - 0.09 ns
+     - 0.05 ns
+   * - gate buffer
+     - ``clkbuf_16`` at the centroid of the gate's leaves
+     - 4 leaves within 500 um (64 registers per gate)
+     - 130 fF
+     - 0.38 ns
+     - 0.22 ns
+     - 0.15 ns
+   * - gated leaf
+     - ``clkbuf_16`` at the centroid
+     - 24 registers within 300 um
+     - 116 fF
+     - 0.43 ns
+     - 0.20 ns
+     - 0.14 ns
+   * - pad
+     - ``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``, ``clkdlybuf4s15_2``, ``clkbuf_16``
+     - one tree buffer input
+     - 8 fF
+     - 0.95, 0.56, 0.44 and 0.22 ns as the balance counts them
+     - 0.11 ns or less
+     - 0.06 ns or less
 
-The estimates are read from the placed database of the current floorplan on placement parasitics. Every macro
-clock pin (``clk0`` and ``clk1``) has a leaf of its own beside the pin, outside the macro, so no leaf net runs
-along a channel. A cluster of one leaf or branch gets a buffer of its own at the level above too, so every
-register sees the same number of levels. When a domain has
-more than 8 trunks, the 5 farthest root buffers stay on the mux and the others are driven in groups of 6 by one
-more buffer beside the mux. That buffer costs the nearer trunks 0.3 ns, which the balance would add anyway.
+A load is the input capacitance at ss of what the level drives plus 0.20 fF per um of the wire in the table. The
+inputs are ``clkbuf_16`` 7.45 fF, ``sdlclkp_4`` ``CLK`` 3.99 fF, ``mux2_8`` ``A0`` 4.83 fF, a register ``CLK`` up to
+2.34 fF (``sdfrtp``) and a ring clock pin 6.89 fF. The wire of a cluster is taken as its bound (width plus height),
+and the wire of a hop as its length. On the routed tree of run r11 the mean routed length per net stayed below these
+bounds at every level (1,133 um per root net, 913 um per trunk, 385 um per branch and 146 um per leaf, record of run
+r12). Each level is taken at the slew that the level above delivers on the farthest path, and its delay includes the
+Elmore delay of its net at 0.29 ohm per um (0.08 ns on a full hop, under 0.02 ns elsewhere). A window-sum gate is
+taken at the end of a 1,000 um hop (0.33 ns at ss). The gate buffer is bounded by count only, so its 4 leaves within
+500 um are an assumption of this plan.
 
-The window-sum clock gates (``u_trigger/u_window/g_slot[*].u_gate``) are swapped to ``sdlclkp_4``. Each drives one
-buffer beside it, and that buffer drives the gate's own leaves of up to 24 registers within 300 um. A gate starts from the mux like a trunk,
-because the gate and the buffer behind it take about the time of a trunk and a branch. Note that a gate's
-``CLK`` pin arrives 1.0 to 1.5 ns before its registers, so a skew taken over gate pins and registers together
-cannot fall below that figure.
+At its bound a root hop or a trunk ends at 0.53 ns at ss, over the 0.5 ns limit. At the measured wire figures a hop
+meets the limit up to about 1,500 um and a trunk of 8 branches up to about 1,300 um of wire, so two hops reach a
+trunk up to about 3.0 mm from the mux. At tt every clock pin stays under the 150 ps of the sign-off check at the
+bounds, with 0.10 ns behind a leaf, 0.14 ns behind a gated leaf and 0.04 ns at a ring pin.
 
-.. list-table:: clk_sys insertion budget at ss, latest sink before balance (estimate of run r11 on met4 wire figures)
+A window-sum gate with its buffer takes 0.80 ns, against 1.43 ns for a trunk and a branch at their bounds, so a gate
+ends about 0.6 ns ahead of a trunk at the same distance from the mux, and the balance pads its start. From the gate's
+``CLK`` to its registers the gate, its buffer and a gated leaf take 1.23 ns.
+
+Insertion budget
+----------------
+
+The budget is taken from the 3.5 ns limit downward. The limit is judged on the routed and extracted tree, and the
+tree stage sees only its placement estimate. Timed with the present wire figures, the latest clk_sys sink of run
+r11's tree stood at 4.200 ns on the estimate and at 4.702 ns routed and extracted (record of run r12), a ratio of
+1.12, because trunk and root wires are routed around the rings. The estimate must therefore stay within
+3.5 / 1.12 = 3.13 ns, and 0.37 ns is held back for routing. The balance can leave a padded child up to 0.05 ns after
+its target at each of its three levels (section Balance), which holds back 0.15 ns more. That leaves 2.98 ns for the
+levels of the latest path, which the balance never pads.
+
+.. list-table:: Insertion budget at ss, latest sink of the farthest root start
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 40 12 48
 
    * - part
-     - budget
-     - planned
-     - estimate
-   * - pin feed and controller, to the root buffer inputs
-     - 1.0 ns
-     - 1.08 ns
-     - 1.11 ns
-   * - two root hops to the east trunk (3.1 mm)
-     - 1.0 ns
-     - 1.02 ns
-     - 1.06 ns
-   * - trunk and branch
-     - 1.0 ns
-     - 0.91 ns
-     - 1.00 ns
-   * - leaf and sink wire
-     - 0.5 ns
-     - 0.33 ns
-     - 0.33 ns
-   * - total
-     - 3.5 ns
-     - 3.34 ns
+     - delay
+     - derivation
+   * - limit, routed and extracted
      - 3.50 ns
+     - requirements
+   * - routing allowance
+     - 0.37 ns
+     - ``3.5 * (1 - 4.200 / 4.702)``, run r11's tree
+   * - balance window
+     - 0.15 ns
+     - 0.05 ns at the root starts, trunks and branches
+   * - left for the levels
+     - 2.98 ns
+     -
+   * - pin feed, gate and mux
+     - 1.05 ns
+     - 0.23 + 0.34 + 0.48 ns
+   * - bank buffer
+     - none
+     - on the nearer starts only, 0.39 ns
+   * - two root hops of 1,600 um
+     - 1.64 ns
+     - 0.761 + 0.874 ns, the second at the first one's 0.53 ns slew
+   * - trunk
+     - 0.82 ns
+     - table Levels
+   * - branch
+     - 0.61 ns
+     - table Levels
+   * - leaf
+     - 0.40 ns
+     - table Levels
+   * - pad cells
+     - none
+     - the latest child of every group is its target and is not padded
+   * - levels in all
+     - 4.52 ns
+     - 1.54 ns more than is left for them
 
-The budget does not hold. Routed trees carry 1.5 to 1.7 times the wire capacitance of the met4 figures, and
-trunk and root wires that the tree draws across the macro field are routed around it, since the ring abstract
-blocks every routing layer. On the measured wire figures the latest clk_sys sink is at 4.06 ns on the tree
-stage's estimate and 4.15 ns at global route (run r12), and run r11's routed tree reached 4.70 ns. The clk_ro tree
-has the same levels over at most 2.8 mm.
+At the measured wire figures the levels of the farthest path sum to 4.52 ns at their planned bounds, 1.54 ns more
+than the 2.98 ns left for them, so the planned tree cannot meet the 3.5 ns limit. The farthest clk_ro sinks take two
+hops of at most 1,400 um behind a mux of 7 starts, which gives 4.27 ns for the same levels.
+
+The bank buffer delays the nearer starts by 0.39 ns. This costs them nothing only while they are more than 0.39 ns
+earlier than the latest start, because the balance can add delay and never remove it.
 
 Balance
 -------
 
-The regions are balanced by the latest sink of each branch, not by a mean. After the tree is built and legalized
-the tree stage times it once on placement estimates in functional mode, so the balance sees the positions that
-the buffers keep. For every trunk and branch, and for the root
-buffers of the whole domain, the latest sink below each child is compared with the latest of its siblings. An
-earlier child gets delay cells at its input until it is within 0.11 ns. The cells and their delays at ss into
-one tree buffer are ``clkdlybuf4s50_2`` (0.95 ns), ``clkdlybuf4s25_2`` (0.56 ns), ``clkdlybuf4s15_2``
-(0.44 ns) and ``clkbuf_16`` (0.22 ns). Padding below a trunk or branch leaves its latest sink where it was, so
-all levels are padded on the same timing. Two more rounds correct the remainder against the same targets, so a
-child padded past its target raises no other. The skew that remains is the spread of sinks within one child
-(leaf load and wire), about 0.3 ns on clk_ro and 0.57 ns on clk_sys on the estimate.
+After the tree of a domain is built, it is legalized and then timed on placement estimates in func. The balance
+works on groups of siblings: the root starts of the whole domain in one group, the branches of each trunk, and the
+leaves of each branch, ring leaves included. The leaves below a window-sum gate and the sinks within one leaf are not
+balanced. The target of a group is the latest sink below its latest child, taken for all groups at once before any
+cell is added.
 
-Routing rule
-------------
+A child whose latest sink is at least 0.11 ns before its target can get delay cells at its input. The cells are tried
+in the order of the table below, and each is added again as long as the remaining difference is at least 0.11 ns and
+the cell's delay is at most that difference plus 0.05 ns.
 
-The trunk is routed at the default rule. The double-width rule on met3 and met4 was dropped in run r07, where
-global routing did not converge with it, and no run since has shown room for it. Run r10 overflowed in the read
-channels at the default rule, so the rule comes back only once a global route of the taller read channels has
-spare met3 and met4 tracks along the root wires.
+.. list-table:: Pad cells, in the order tried
+   :header-rows: 1
+   :widths: 40 60
 
-hclk and scan_clk use the same levels from ``u_hclk_mux`` and from the scan_clk pin feed, which reaches the
-three root muxes. Their insertion is not a target.
+   * - cell
+     - delay counted, at ss into one tree buffer input
+   * - ``clkdlybuf4s50_2``
+     - 0.95 ns
+   * - ``clkdlybuf4s25_2``
+     - 0.56 ns
+   * - ``clkdlybuf4s15_2``
+     - 0.44 ns
+   * - ``clkbuf_16``
+     - 0.22 ns
+
+A child therefore ends between 0.17 ns before and 0.05 ns after its target, a window of 0.22 ns. A child 0.11 to
+0.17 ns early gets no cell, because the smallest cell is more than its difference plus 0.05 ns, and a padded child
+can pass its target by up to 0.05 ns. Two more rounds time the tree again and pad against the same targets. They make
+up for a pad that gives less than its counted delay, which is the usual case because a pad also sharpens the slew at
+its child and so takes a few tens of picoseconds off the child's own delay. A child that has passed its target
+stays there, since the balance only adds cells.
+
+The groups are padded from the root starts down, and every target stays as it was taken before the first cell. Below
+a root start that has been padded, the children of its trunks and branches are therefore compared with a target that
+the start's own pad has already passed. Their earlier children are padded short by that pad's delay, and the later
+rounds keep the same targets and do not make it up.
+
+Each pad is placed at its child's position and is legalized after the balance. The repair of setup and hold and a
+second legalization follow before the stage writes its report, so the balance does not see the final positions.
+
+Skew budget
+-----------
+
+The skew budget is taken from the 0.6 ns limit downward in the same way. Timed with the present wire figures, the
+clk_sys skew of run r11's tree grew from 0.672 ns on the estimate to 1.149 ns routed and extracted (record of run
+r12), because the detours around the rings fall on some paths and not on others. 0.48 ns is therefore held back for
+routing, and 0.12 ns is left for the tree stage's estimate.
+
+.. list-table:: Skew budget at ss
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - part
+     - skew
+     - derivation
+   * - limit, routed and extracted
+     - 0.60 ns
+     - requirements
+   * - routing allowance
+     - 0.48 ns
+     - 1.149 - 0.672 ns, run r11's tree
+   * - left for the estimate
+     - 0.12 ns
+     -
+   * - balance window of one level
+     - 0.22 ns
+     - 0.17 ns early to 0.05 ns late (section Balance)
+   * - balance window of three levels, at worst
+     - 0.66 ns
+     - root starts, trunks and branches
+   * - spread within a leaf
+     - under 0.01 ns
+     - at most ``0.29 ohm/um * 160 um * 79 fF``. With the 2.93 ohm per um extracted on the leaf nets of run r11
+       it is about 0.04 ns, inside the routing allowance.
+   * - spread below a window-sum gate
+     - 0.14 ns
+     - a full gated leaf (0.43 ns) against a gated leaf of one register (0.28 ns), not balanced
+
+The plan cannot meet the 0.6 ns limit, because the routing allowance and the window of a single balanced level
+already sum to 0.70 ns. Below a padded root start the lower levels also keep part of their spread (section Balance),
+and this budget does not bound that part.
 
 Scan
 ====
@@ -1083,9 +1304,12 @@ Sizes and margins
    * - trigger latency at 80 bins
      - 18 cycles, with the transport stage
      - 1 of 19 spare
-   * - clk_sys insertion at ss
-     - 3.2 ns budget
-     - 0.3 ns of 3.5
+   * - clock insertion at ss, tree-stage estimate
+     - 3.13 ns budget
+     - 0.37 ns of the 3.5 ns limit held for routing
+   * - clock skew at ss, tree-stage estimate
+     - 0.12 ns budget
+     - 0.48 ns of the 0.6 ns limit held for routing
    * - ring power
      - 6 mW each, 48 mW in all
      -

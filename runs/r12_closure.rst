@@ -208,6 +208,13 @@ The kept tree still ends about 0.56 ns over the 3.5 ns insertion limit on clk_sy
 Its far-east sinks sit 2.6 mm from the clk_sys pin, which takes two hops of about 0.55 ns each at the measured
 capacitance after the 0.95 ns of the pin, gate and mux.
 
+Before its balance, the tree stage of run r11 on the met4 figures had put the latest clk_sys sink at 3.50 ns:
+1.11 ns from the pin to the root buffer inputs, 1.06 ns in two root hops to the east trunk (3.1 mm), 1.00 ns in
+trunk and branch and 0.33 ns in the leaf. The clock nets stay at the default routing rule. The double-width rule on
+met3 and met4 has been off since run r07, where global route did not converge with it, and run r10 overflowed in the
+read channels without it, so it is tried again only once a global route of the taller read channels leaves met3 and
+met4 tracks free along the root wires.
+
 Run r12 to global route
 -----------------------
 

@@ -99,7 +99,7 @@ simulation of the placed database, and `signoff run --early` on it.
 `make` rebuilds every result of the flow from the committed files into `build/` (synthesis, floorplan, placement,
 clock tree, global and detailed route, fill, GDS, ECO round and the hand-off views), at a pinned thread count
 (`THREADS`, default 8). `make signoff` does that, runs the own checks of the final layout (scan shift, four-state
-reset, controller pulses, floorplan targets, pin table, clock insertion, skew and slew, and the readback of the
+reset, controller pulses on the RTL, the controller netlist and the final netlist, floorplan targets, pin table, clock insertion, skew and slew, and the readback of the
 hand-off views against flat timing) and then `signoff run signoff/ctu.toml`; it runs outside CI. Every own check
 runs whatever the others give, and sign-off runs when one of them fails. `signoff run signoff/ctu.toml -D final=6_final`
 judges the routed layout before the ECO round. The stages rerun when the content of their inputs changes (a hash
