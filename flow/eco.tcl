@@ -305,6 +305,19 @@ estimate_parasitics -global_routing
 puts $report [format "after, on global-route parasitics: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+
+# The net behind a port buffer keeps the port's name, and the netlist writer then joins it to the port: in
+# run r14 scan_out[0] became a loop through its own buffer and equivalence failed. These nets are renamed
+# as the last edit, so that no step above sees another name.
+set renamed {}
+for {set index 0} {[set buffer [$block findInst port_buffer_$index]] ne "NULL"} {incr index} {
+  set net [[$buffer findITerm A] getNet]
+  if {[$block findBTerm [$net getName]] ne "NULL"} {
+    lappend renamed [$net getName]
+    $net rename port_driver_net_$index
+  }
+}
+puts $report "nets renamed behind the port buffers: [llength $renamed] $renamed"
 close $report
 
 write_db $results/7_eco.odb
