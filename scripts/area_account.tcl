@@ -57,7 +57,8 @@ if {$found < 0.95 * $synth_count} {
 # classes
 # Physical cells are found by master, new cells by the names that the flow gives them:
 # repair_design and repair_timing (wire, load_slew, max_cap, max_length, rebuffer, clone, hold, input, output),
-# flow/repeaters.tcl (repeater), the fanout split in flow/place.tcl (split), flow/cts.tcl (the domain trees,
+# flow/repeaters.tcl (repeater), the fanout split and the read-data waypoints in flow/place.tcl (split,
+# read_waypoint), flow/cts.tcl (the domain trees,
 # the pin feeds and the clkbuf and clkload cells of clock_tree_synthesis), flow/eco.tcl (eco_hold,
 # port_buffer_) and the antenna repair (ANTENNA_).
 set physical_classes {
@@ -69,7 +70,8 @@ set physical_classes {
 set new_classes {
   repair {name {wire* load_slew* max_cap* max_length* rebuffer* clone*}}
   repeater {name {repeater* split*}}
-  clock {name {clk_sys_tree_* clk_ro_tree_* clk_sys_feed* clk_ro_feed* hclk_feed* scan_clk_feed* clkbuf_* clkload*}}
+  waypoint {name {read_waypoint*}}
+  clock {name {clk_sys_tree_* clk_ro_tree_* hclk_tree_* clk_sys_feed* clk_ro_feed* hclk_feed* scan_clk_feed* clkbuf_* clkload*}}
   hold {name {hold* eco_hold*} master {sky130_fd_sc_hd__dlygate*}}
   antenna {name {ANTENNA_*}}
   port {name {input* output* port_buffer_*}}
@@ -80,13 +82,14 @@ set class_title {
   removed {synthesized cells removed}
   repair {repair buffers of repair_design and repair_timing}
   repeater {buf_8 repeaters of the flow (chain replacement, fanout split)}
+  waypoint {read-data waypoints of the placement}
   clock {clock tree, with the controller swap}
   hold {hold buffers and delay cells}
   antenna {antenna diodes}
   port {port buffers}
   unclassified {unclassified new cells}
 }
-set logic_order {scan resize removed repair repeater clock hold antenna port unclassified}
+set logic_order {scan resize removed repair repeater waypoint clock hold antenna port unclassified}
 set physical_order {tap fill decap tie}
 
 # the controllers' gates and muxes are swapped to stronger cells in flow/cts.tcl
