@@ -5,7 +5,6 @@ export SC_LIB_FAST RCX_RULES_MAX
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 MODES := func shift capture
 HANDOFF := $(RESULTS)/handoff
-SIGNOFF_PARASITICS := build/signoff/ctu/parasitics
 ECO_PARASITICS := $(RESULTS)/eco_parasitics
 CLOCK_CHECK := $(RESULTS)/clock_tree
 KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
@@ -31,14 +30,13 @@ finish: route
 gds: finish
 	$(call stage,gds,$(RESULTS)/6_final.def flow/gds.py $(SRAM_LEF),$(RESULTS)/6_final.gds,$(call stream,6_final,route.png))
 
-# The ECO round times the routed database on sign-off's parasitics when they are newer than it, and
-# on its own extraction otherwise.
+# The ECO round times the routed database on the flow's own extraction of it. Sign-off's parasitics are
+# not taken even when newer: after a sign-off run of the final layout they are 7_eco's, and in run r14 they
+# replaced the round's inputs and started it again.
 eco: gds
 	@mkdir -p $(ECO_PARASITICS)
 	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	  if [ $(SIGNOFF_PARASITICS)/$$corner.spef -nt $(RESULTS)/6_final.odb ]; then \
-	    cp $(SIGNOFF_PARASITICS)/$$corner.spef $(ECO_PARASITICS)/ctu_$$corner.spef; \
-	  elif [ ! $(ECO_PARASITICS)/ctu_$$corner.spef -nt $(RESULTS)/6_final.odb ]; then \
+	  if [ ! $(ECO_PARASITICS)/ctu_$$corner.spef -nt $(RESULTS)/6_final.odb ]; then \
 	    echo "eco: extracting $$corner"; \
 	    VIEW_CORNER=$$corner VIEW_SPEF_ONLY=1 VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(ECO_PARASITICS) \
 	      $(OPENROAD) flow/views.tcl > $(RESULTS)/logs/eco_extract_$$corner.log 2>&1 || exit 1; \
