@@ -316,7 +316,8 @@ The power and IR run is not yet run.
        cut hclk pulse only disturbs register bank state that the shift loads on entry and the resets clear on exit.
      - tests/clock_pulses, row "func to shift, test_mode rises" and the both-pins rows, 200 random phases each, on
        the RTL and on the controller synthesized alone; the controller of commit 16408fc is kept as a negative case
-       and fails that row (narrowest high phase 0% of the period on clk_sys)
+       and fails that row (narrowest high phase 0% of the period on clk_sys). The same rows on the final netlist of
+       run r14, 150 random phases each, at both root muxes of the flat block
      - fixed in RTL, covered
    * - D14
      - The locked 12 ns budget of the scan ports applies in every mode. In func and capture a clk_sys chain then has

@@ -36,10 +36,52 @@ block's flops during a reset. If clk_sys can stop, rst_sys_n must be asserted wh
 write to a read-write register during a pending configuration transfer waits for a clk_sys acknowledge that never
 comes, and the bus hangs.
 
-The block's insertion delay on clk_sys and on clk_ro is at most 3.5 ns with at most 0.6 ns of skew, clock controller
-included, at every corner. Neighbours balance their own trees against these figures. The port budgets count from the
-mean clock arrival at the block's port registers. The figures measured on the signed-off layout will be given here
-once sign-off has run.
+The specification sets the insertion delay of clk_sys and clk_ro at 3.5 ns at most, with at most 0.6 ns of skew,
+clock controller included. The final layout of release 1.0 (run r14) misses both on clk_sys and the insertion on
+clk_ro, so neighbours must balance against the measured figures below. They are the own clock tree check's, in func
+on the hand-off parasitics, over the register and ring clock pins behind each root mux. The port budgets count from
+the mean clock arrival at the block's port registers, which the constraints measure, so the port timing holds with
+these trees.
+
+.. list-table:: Clock insertion delay and skew of run r14, func
+   :header-rows: 1
+   :widths: 16 18 22 22 22
+
+   * - clock
+     - corner
+     - earliest sink
+     - latest sink
+     - skew
+   * - clk_sys
+     - ss_100C_1v60
+     - 3.562 ns
+     - 4.516 ns
+     - 0.954 ns
+   * - clk_sys
+     - tt_025C_1v80
+     - 1.947 ns
+     - 2.492 ns
+     - 0.544 ns
+   * - clk_sys
+     - ff_n40C_1v95
+     - 1.282 ns
+     - 1.645 ns
+     - 0.363 ns
+   * - clk_ro
+     - ss_100C_1v60
+     - 3.188 ns
+     - 3.703 ns
+     - 0.515 ns
+   * - clk_ro
+     - tt_025C_1v80
+     - 1.755 ns
+     - 2.032 ns
+     - 0.277 ns
+   * - clk_ro
+     - ff_n40C_1v95
+     - 1.150 ns
+     - 1.340 ns
+     - 0.190 ns
 
 Resets
 ======
@@ -111,6 +153,60 @@ Neighbours
    * - fabric
      - AHB-Lite on hclk with 32-bit accesses only, and at most 16 wait states on configuration writes
 
+Port timing
+===========
+
+On the final layout of run r14 every port budget of the interface specification is met in every mode at ss, tt
+and ff, with extracted parasitics and 5% on-chip variation, except the input budget of ``time_sync`` at ss. Its
+path into the admission time misses by 2.720 ns (28 registers), so at the slow corner ``time_sync`` must arrive
+2.72 ns before its budget allows, or the admission times can be wrong. It is met at tt (+2.481 ns) and ff. The
+removal and recovery checks of the reset pins are met. The smallest slacks of each interface at ss, from the flat
+timing of the hand-off views, are listed below.
+
+.. list-table:: Smallest port slack per interface of run r14 at ss_100C_1v60, func (ns)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - interface
+     - setup
+     - hold
+   * - west hits, inputs (with ``time_sync``)
+     - -2.720
+     - 0.579
+   * - west hits, outputs
+     - 4.051
+     - 1.223
+   * - east trigger, inputs
+     - 4.515
+     - 0.889
+   * - east trigger, outputs
+     - 4.465
+     - 1.169
+   * - east readout, inputs
+     - 3.200
+     - 0.630
+   * - east readout, outputs
+     - 6.558
+     - 0.959
+   * - north AHB-Lite, inputs
+     - 18.365
+     - 0.475
+   * - north AHB-Lite, outputs
+     - 11.818
+     - 1.500
+   * - resets, 10 ns bound
+     - 5.542
+     - none
+
+The scan ports and the test pins are timed in shift only, against scan_clk, and meet their 12 ns budgets there.
+
+Power
+=====
+
+On the sign-off workload (eight hits per cycle at 80 bins) the block draws 114.0 mW at the typical corner. Each ring
+counts 2.2 mW, the specification's figure for it, so the total is an estimate. The static IR drop with the supplies fed at the 106 met5 strap ends on the west and east edges is 4.11 mV
+(0.23%) on VDD and 3.78 mV (0.21%) on VSS, both at a ring, against the 3% that the specification allows.
+
 Scan test
 =========
 
@@ -160,6 +256,36 @@ gated clock after that pulse has begun, which cuts it short.
 The hclk test mux is a plain mux on ``test_mode``. A ``test_mode`` change while hclk is high can cut an hclk pulse
 short and leave the hclk domain in an undefined state. On entry the shift loads that state, and on exit the resets
 clear it.
+
+Scan chains
+-----------
+
+The block has 16 chains. Chain N runs from ``scan_in[N]`` to ``scan_out[N]`` inside one clock domain, and all its
+flops shift on scan_clk through the domain's tree. The 16 flops of the two clock controllers are not on a chain. The
+lengths below are those of the stitched layout of run r14, which the scan shift simulation flushes.
+
+.. list-table:: Scan chains of run r14
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chains
+     - domain
+     - flops per chain
+     - flops in all
+   * - 0 to 9
+     - clk_sys
+     - 527 or 528
+     - 5,278
+   * - 10 to 13
+     - clk_ro
+     - 466 or 467
+     - 1,865
+   * - 14 and 15
+     - hclk
+     - 362 or 363
+     - 725
+
+A full load or unload takes 528 scan_clk periods, 21.1 us at 25 MHz.
 
 Hand-off views
 ==============
@@ -222,15 +348,15 @@ pins have no arcs, since the func constraints hold ``scan_en`` and ``test_mode``
 ``make check-views`` reads the views back as an integrator does. It links a wrapper that drives every input of the
 block through a buf_2, checks every port of the netlist against the abstract, the model and the document Pin order,
 and times the wrapper at each corner with the func budgets. The port slacks are compared with a flat analysis of
-the final netlist with its parasitics and must agree within 50 ps. The model fails that comparison on the r10 layout
-(run record Hand-off views read back on run r10), for three reasons that an integrator must allow for:
+the final netlist with its parasitics and must agree within 50 ps. The model fails that comparison on the final
+layout of run r14, for three reasons that an integrator must allow for:
 
 * The model has no on-chip variation. Against the flat analysis with the 5% derates of the sign-off environment it
-  is optimistic by up to 0.47 ns at ss, 0.26 ns at tt and 0.18 ns at ff.
+  is optimistic on the interfaces by up to 0.59 ns at ss, 0.31 ns at tt and 0.18 ns at ff.
 * Each clock-to-output arc has one delay, taken from the longest path, so hold at an output whose shortest path is
-  much shorter is optimistic, by up to 6.9 ns on ``hrdata`` at ss.
+  much shorter is optimistic, by up to 6.2 ns on ``hrdata`` at ss.
 * The reset pins are bounded to 10 ns with the clock latency ignored, which a setup arc cannot carry. The model is
-  optimistic there by up to 3.1 ns.
+  optimistic there by up to 3.6 ns.
 
 Until this is resolved, hold at the outputs and the reset timing must be taken from the flat netlist with its
 parasitics, and setup through the model needs the margins above.

@@ -138,6 +138,17 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - 6,027, east half of the upper read channel and over rings 5 and 7
      - not routed
      - 3,129,046 with macros (53%)
+   * - r14 release 1.0
+     - 09298e1
+     - whole flow from a clean checkout at ab80731 through the ECO round with its antenna rounds, the ECO's last
+       edit at 74541e3, hand-off views, own checks and sign-off (record of run r14)
+     - global route: -1.793 (time_sync); final layout, sign-off: -2.720 at ss (time_sync to admit_time[14]), tt and
+       ff met
+     - final layout, sign-off, ss: -31.25 on 28 endpoints
+     - final layout, sign-off: met in every mode and corner (+0.047 at ff)
+     - 52, as r12
+     - 0 router violations, DRC and LVS pass, 2 antenna nets
+     - 761,450 (final logic 761,225, +78.0%)
 
 Three reports read run r10's final layout and sign-off folder without changing them: the hand-off views read back
 through LEF and Liberty (r10_views_readback.rst), the growth of cell area by class (r10_area_account.rst), and the
