@@ -7,78 +7,76 @@ macros), histograms them in 80 bins of one eighth cycle, finds the leading time 
 trigger word east 18 cycles after its time slice. On a trigger accept it reads the matching hits back out of the
 rings on the 62.5 MHz link clock. An AHB-Lite slave on the north edge holds the configuration.
 
-![routed layout of run r11 before its ECO round: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r11_layout.png)
+![final layout of run r14: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r14_layout.png)
 
 The [specification](doc/spec.rst) gives the design with its floorplan and clocking, the
 [interface specification](doc/interface.rst) every port and register, the [integration notes](doc/integration.rst)
-the clocks, resets and test procedure, and the [design review](doc/design_review.rst) each finding with the test or
-run that covers it. The [runs](runs/runs.rst) table leads to the run records.
+the clocks, resets, test procedure and the figures of the final layout, and the [design review](doc/design_review.rst)
+each finding with the test or run that covers it. The [runs](runs/runs.rst) table leads to the run records.
 
 ## Status
 
 The block is **not signed off**. RTL, testbench and flow are at full size, and every stage from synthesis through
-GDS, the ECO round, the hand-off views and sign-off is scripted.
+GDS, the ECO round, the hand-off views and sign-off is scripted and reproducible from a clean checkout.
 
-The last whole sign-off run judged the routed layout of run r11 before its ECO round (`6_final`, RTL 09298e1,
-flow at aafde75; [record](runs/r12_closure.rst)). It ends **SIGNOFF OPEN** with antenna, slack and electrical
-open and 27 checks passed, among them DRC, LVS, equivalence, gate-level simulation, crossings, placement, routing,
-power, IR drop and `clocks`. Its figures are those of runs/signoff.csv, recorded by that run on the tree of commit 56c0baa. The ECO round that repairs the antenna, slew and hold misses
-of that layout was stopped after 2 h 37 min in its incremental global route. Run r12 (commit d92079e) took three
-flow fixes to global route: the reset bound in the flow counts from the pin (r11: -0.784 ns, now met), clock wires
-are estimated at their extracted figures, and the tree has the same depth everywhere. It ended at 52 overflow and
--1.793 ns on `time_sync` and was not routed. The figures below name their run and commit.
+Release 1.0 is the final layout of run r14 ([record](runs/r14_release.rst)), made with `make signoff` from a clean
+checkout of commit ab80731 and finished at commit 74541e3 (RTL 09298e1). Its sign-off run ends **SIGNOFF OPEN** with
+antenna, slack and electrical open, and every other check passed, among them DRC, LVS, equivalence, gate-level
+simulation, crossings, placement, routing, power, IR drop and `clocks`. The figures below come from that run and
+from the own checks of the same layout, and runs/signoff.csv holds the sign-off figures, recorded by it.
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 | r11 sign-off, 09298e1 |
-| trigger latency, min and max | at most 19, constant | 18 and 18 | r11 sign-off, 09298e1 ([table](runs/r10_latency.rst) of r10) |
-| bench runs | all pass | 18 of 18 items | r11 sign-off, 09298e1 |
-| mutants, all modules | 26 of 30 | 30 of 30 | 09298e1 (CI) |
-| mutants, control logic | 14 of 20 | 19 of 20 (the survivor cannot be told apart at the ports, review row M2) | 09298e1 (CI) |
-| coverage, lines and branches | 90% | 99.7% and 99.6% | 09298e1 (CI) |
-| clock controller pulses, every mode transition | two full pulses, none under 45% | 50% narrowest, 2 pulses per request | tests/clock_pulses, 09298e1 |
-| cells | at most 74,000 | 42,693 synthesized | r11 sign-off, 09298e1 |
-| die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.98%) | r11, fixed at RTL freeze |
-| ring output first load at placement | about 20 um | 17 to 21 um mean, 25.6 um worst (r10: up to 291 um) | r11, aafde75 |
-| setup at placement, ss | met | met in every clock group | r11 and r12 |
-| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | routed 3.553 to 4.702 ns, skew 1.149 ns (r11); 4.060 ns and 0.460 ns at the tree stage, 4.149 ns and 0.831 ns at global route (r12) | own check on r11's routed layout; r12, d92079e |
-| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | routed 3.314 to 3.792 ns, skew 0.479 ns (r11); 3.550 ns and 0.374 ns at the tree stage (r12) | as above |
-| clock pin slew at tt, port registers at the mean | sign-off `clocks` | pass | r11 sign-off (routed, before the ECO round) |
-| global route | no overflow | 52 (r12), 61 (r11, fourth try), 273 (r10) | r12, d92079e |
-| setup at global route, ss | met | -1.793 ns on clk_sys (time_sync, hold delay cell on the input); reset bound +0.777 ns | r12, d92079e |
-| detailed route | no violation | 0 (r11, 52 min, 5.97 m of wire) | r11, aafde75 |
-| DRC, LVS | clean | pass | r11 sign-off |
-| antenna | clean | 1,130 nets before the ECO round | r11 sign-off |
-| setup, hold, removal, recovery in every mode, ss and tt | met | setup -2.002 ns at ss in func and capture (now[0] to gate_enable[4], 24 endpoints); hold -0.090 ns at ss, -0.152 ns at tt, -0.116 ns at ff (4 to 13 endpoints); removal and recovery met | r11 sign-off |
-| electrical limits | none over | 5,265 slew pins at ss (worst 2.86 ns), 259 at tt; 5 capacitance pins at ss | r11 sign-off |
-| gate-level simulation, equivalence, crossings, placement | pass | pass | r11 sign-off |
-| power on the workload, static IR drop | reported; 3% | 113.5 mW; 0.23% and 0.21% | r11 sign-off |
-| hand-off views read back | model within 50 ps of flat | LEF and Liberty link; model up to 0.474 ns optimistic | r10 views ([record](runs/r10_views_readback.rst)) |
-| four-state reset, scan shift, floorplan | pass | pass | own checks on r10's layout; floorplan check on r11's placement |
+| target | limit | measured, run r14 |
+|---|---|---|
+| throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 |
+| trigger latency, min and max | at most 19, constant | 18 and 18 ([table](runs/r14_release.rst)) |
+| bench runs, RTL and gate level | all pass | 18 of 18 items, gate level 24 of 24 |
+| mutants, all modules | 26 of 30 | 30 of 30 |
+| mutants, control logic | 14 of 20 | 19 of 20 (the survivor cannot be told apart at the ports, review row M2) |
+| coverage, lines and branches | 90% | 99.7% and 99.6% |
+| clock controller pulses, every mode transition | two full pulses, none under 45% | 50% narrowest, 2 pulses per request, on the RTL, the controller netlist and the final netlist |
+| cells | at most 74,000 | 42,693 synthesized |
+| die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.98%) |
+| global route | no overflow | 52, along the north edges of rings 5 and 2 |
+| detailed route, DRC, LVS | clean | 0 router violations; DRC and LVS pass |
+| antenna | clean | 2 nets after five antenna rounds (1,147 before them) |
+| setup, hold, removal, recovery in every mode, ss to ff | met | setup -2.720 ns at ss in func and capture (time_sync to admit_time[14], 28 endpoints, so the time_sync input misses its budget); met at tt and ff; hold, removal and recovery met |
+| electrical limits | none over | 1,624 slew pins at ss (worst 5.59 ns), 484 at tt, 140 at ff; 14 capacitance pins at ss |
+| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.562 to 4.516 ns, skew 0.954 ns |
+| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.188 to 3.703 ns, skew 0.515 ns |
+| clock pin slew at tt | sign-off `clocks` | pass |
+| power on the workload, static IR drop | reported; 3% | 114.0 mW; 0.23% (VDD) and 0.21% (VSS) |
+| hand-off views read back | model within 50 ps of flat | LEF and Liberty link; model up to 0.593 ns optimistic at ss on the interfaces, 6.2 ns on hrdata hold |
+| scan shift, four-state reset, floorplan, pin table | pass | pass |
 
 Closed: specification and review table, reference model, full-size RTL with the controller fix of row D13,
-self-checking testbench with twelve runs, mutants, coverage and the pulse simulation over every mode transition
-(all in CI), constraints for func, shift and capture under the current locked limits, the fixed outline, the
-floorplan with the read-data registers beside the rings, the tree stage with measured wire figures, hand-off views
-with a readback check, the committed pin table (checked in CI), the area account and the latency tables.
+self-checking testbench with twelve runs, mutants, coverage and the pulse simulation over every mode transition,
+constraints for func, shift and capture under the locked limits, the fixed outline, the floorplan with the
+read-data registers beside the rings, the clock tree plan with its derived budgets, the ECO round with its antenna
+rounds, the hand-off views with their readback check, the committed pin table (checked in CI), the area account, the
+latency tables and release 1.0.
 
-Open, each with its figure in [signoff/pending](signoff/pending):
+Open, each with its figure and cause in [signoff/pending](signoff/pending):
 
-- The ECO round on a routed layout of the current RTL: on r11 it stayed in `global_route -end_incremental` for
-  2 h 37 min, where run r10's round had finished in 70 minutes. The round now lets that route end with
-  congestion (about ten minutes on r11) and recovers its detailed route from a pin without an access point
-  (DRT-1231); in a trial on r11 its detailed route then ended clean, but the first antenna round stopped on
-  DRT-0352, since the antenna repair's own incremental route saves guides flagged as congested. Antenna, slew,
-  capacitance and hold of the routed layout wait for it.
-- Clock trees: clk_sys insertion and skew over their limits after routing. Routed clock wires carry 1.5 to 1.7
-  times the capacitance of the old estimate, and trunk and root wires drawn across the macro field are routed
-  around it, since the ring abstract blocks met1 to met4.
-- Routed signal nets carry about 1.6 times the estimated capacitance, which gives the 5,265 slew pins after
-  routing. Estimating them at the extracted figures before routing (run r13) crowded the upper read channel with
-  repair repeaters and overflowed global route by 6,027.
-- Global route overflow (52 along the north edges of rings 5 and 2) and setup on `time_sync` at global route.
+- Setup on `time_sync` (-2.720 ns at ss). The admission time adds the input into a carry chain of 9.1 ns behind a
+  5.3 ns input budget, and the ECO round's timing repair did not mend it.
+- Slew and capacitance on 1,624 pins at ss (5,024 before the ECO round). Routed nets carry about 1.6 times the
+  capacitance of the estimate that the placement and global-route repairs use. Estimating at the extracted figures
+  before routing (run r13) overflowed the read channels, and the ECO round's repair on the extracted layout left
+  1,155 before its reroute.
+- Two antenna nets that the router's repair declines.
+- Clock trees: insertion over 3.5 ns on both domains and clk_sys skew over 0.6 ns. Three trees missed the limits,
+  and the specification derives that the planned levels need 4.52 ns at the measured wire figures.
+- Global route overflow (52), which detailed routing clears.
 - The Liberty model of the hand-off views is optimistic against flat timing (no on-chip variation in the model).
-- Release 1.0: no layout of the current RTL has been through the ECO round, so the release run was not started.
+
+## Release 1.0
+
+Commit ab80731 was checked out clean and built with `make signoff THREADS=8` into an empty build folder. The ECO
+stage's netlist failed equivalence for a naming clash, so its fix (commit 74541e3) was applied to the stage's
+database as the stage's last edit, and the hand-off views, the own checks, the sign-off run with `--record` and
+`signoff run signoff/ctu.toml --release` were run on it at 74541e3. The release run ends **@@RELEASE@@**, since the
+release bars allow no open item. The open items are those above, each with its best figure and cause. Release 1.0
+is therefore a hand-off of a layout that is not signed off.
 
 ## RTL freeze
 
