@@ -532,3 +532,16 @@ Not run
 - The clock tree was not changed in this run. Its figures are those that the specification's plan derives at the
   measured wire figures.
 - The 554 added hold cells were not traced to their cause.
+
+Release run
+-----------
+
+``signoff run signoff/ctu.toml -j 6 -D final=7_eco --release`` judged the same final layout. It was started at
+commit c05ca4b, which differs from 74541e3 only in the pending list, and the record that it compares with
+(runs/signoff.csv of commit 87b3b11) was put in place while it ran. It took 52 minutes, DRC last (3,093 s), compared its figures with runs/signoff.csv (check
+``record``, 19 of 19 items passed) and ended::
+
+    SIGNOFF FAIL ctu (not signed off): 28 passed; failed: antenna, slack, electrical; not applicable: frozen, levels, faults
+
+The release bars allow no open item, so the three open checks of the sign-off run fail there. Release 1.0 is the
+final layout of this run, and it is not signed off.

@@ -74,8 +74,9 @@ Open, each with its figure and cause in [signoff/pending](signoff/pending):
 Commit ab80731 was checked out clean and built with `make signoff THREADS=8` into an empty build folder. The ECO
 stage's netlist failed equivalence for a naming clash, so its fix (commit 74541e3) was applied to the stage's
 database as the stage's last edit, and the hand-off views, the own checks, the sign-off run with `--record` and
-`signoff run signoff/ctu.toml --release` were run on it at 74541e3. The release run ends **@@RELEASE@@**, since the
-release bars allow no open item. The open items are those above, each with its best figure and cause. Release 1.0
+`signoff run signoff/ctu.toml --release` were run on it at 74541e3 (the release run at c05ca4b, which changes only
+the pending list). The release run ends **SIGNOFF FAIL** with 28 checks passed, among them the comparison with the
+recorded figures, and antenna, slack and electrical failed, since the release bars allow no open item. The open items are those above, each with its best figure and cause. Release 1.0
 is therefore a hand-off of a layout that is not signed off.
 
 ## RTL freeze
