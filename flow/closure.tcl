@@ -10,6 +10,7 @@
 #   3. runs the antenna rounds of the ECO stage, and puts a buf_16 before each gate still over a ratio, so
 #      that the long wire ends on a gate of 1.485 um2 (a mux4 data input has 0.159 um2);
 #   4. fills the rows and joins the supplies.
+# Ahead of step 0 the hclk tree's root buffers become delay buffers (see below).
 # In run r15, on the time counter before the RTL of commit fe960be, the round also rebuilt the admission time
 # on time_sync (record of run r15); the RTL now has that structure, and the rebuild left the flow.
 source flow/corners.tcl
@@ -52,6 +53,27 @@ set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__
 remove_fillers
 record_state $block
 global_route -start_incremental -allow_congestion
+
+# In shift, scan_clk reaches the hclk flops through u_hclk_mux and the hclk tree, about 1.24 ns before the mean of
+# its port registers at ss (run r16: 1.2408 ns against the 1.2 ns bar of the clocks check), because the clk_sys and
+# clk_ro trees it also drives there are longer. The hclk tree's root buffers, the loads of the mux output that are
+# tree buffers (two in run r16, one for each half of the tree), become clkdlybuf4s25_2: on run r16's layout and
+# extraction at ss the hclk flops then arrive about 0.47 ns later (mid of early and late at
+# u_regs/shadow_mask[481]_reg: 3.003 to 3.478 ns), 0.83 ns before the mean of all registers, and the latest
+# register stays within 0.56 ns of it. The whole hclk tree moves together, so hclk's own paths, its port budgets
+# (counted from its mean arrival) and its crossings (bounded without latency) do not change.
+set hclk_roots {}
+foreach iterm [[[sta::sta_to_db_pin [get_pins u_clocks/u_hclk_mux/u_cell/X]] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match hclk_tree_root* [[$iterm getInst] getName]]} {
+    lappend hclk_roots [$iterm getInst]
+  }
+}
+if {[llength $hclk_roots] == 0} { error "closure: no hclk tree root buffer on the output of u_hclk_mux" }
+foreach hclk_root $hclk_roots {
+  puts $report "hclk tree root [$hclk_root getName]: [[$hclk_root getMaster] getName] -> sky130_fd_sc_hd__clkdlybuf4s25_2"
+  replace_cell [$hclk_root getName] sky130_fd_sc_hd__clkdlybuf4s25_2
+}
+
 set moved [move_detoured_loads]
 set over {}
 foreach net [violating_nets $block $results/reports/closure_violators_before.txt] {
