@@ -944,7 +944,11 @@ hclk takes the same levels from ``u_hclk_mux``, which is swapped to ``mux2_8`` a
 it, fed from its pin over a repeated wire when it is more than 300 um away. scan_clk is fed from a ``clkbuf_16`` at
 its pin to the three root muxes and the two ``u_scan_ready`` latches, each on its own repeated wire when it is more
 than 300 um away, and reaches the flops in shift through the domain trees. The insertion delay of hclk and scan_clk
-is not a target.
+is not a target. In shift, though, the hclk flops are the earliest of scan_clk's registers on port paths, and sign-off holds every
+register on a port path within 1.2 ns of scan_clk's mean arrival at ss; the clk_sys and clk_ro trees set that mean.
+The closure stage therefore makes the hclk tree's root buffers ``clkdlybuf4s25_2`` cells: on run r16's layout the
+hclk flops moved from 1.24 ns to 0.83 ns before the mean at ss (measured with the sign-off extraction, before the
+stage's route). The whole hclk tree moves together, so its own paths and its port budgets keep their margins.
 
 .. list-table:: Clock pins and roots
    :header-rows: 1
