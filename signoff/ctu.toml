@@ -2,10 +2,10 @@ include = ["signoff/ctu.limits.toml", "signoff/ctu.power.toml"]
 design = "design.json"
 patience = 4
 
-# the final layout is the ECO stage's; -D final=6_final judges the routed layout before the ECO round, and
-# -D final=8_closure the closure stage's
+# the final layout is the second closure round's; -D final=8_closure judges the first round's, -D final=7_eco
+# the ECO stage's and -D final=6_final the routed layout before the ECO round
 [vars]
-final = "7_eco"
+final = "9_closure"
 
 [files]
 synth = "build/ctu/1_synth.v"
