@@ -13,7 +13,7 @@ CELL_GDS := $(SC_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
 # stream from the DEF, with the kit's cell and ring layouts merged in
 stream = klayout -zz -rd def_path=$(RESULTS)/$(1).def -rd gds_path=$(RESULTS)/$(1).gds -rd top_name=ctu -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" -rd cells_gds="$(CELL_GDS)" -rd image_path=$(RESULTS)/$(2) -r flow/gds.py
 
-.PHONY: cts grt route finish gds eco closure closure2 views layout-picture check-clock-tree check-clock-tree-negative
+.PHONY: cts grt route finish gds eco closure closure2 closure3 views layout-picture check-clock-tree check-clock-tree-negative
 
 cts: place
 	$(call stage,cts,$(RESULTS)/3_place.odb flow/cts.tcl flow/corners.tcl flow/rc.tcl $(SDC_INPUTS) $(SC_LIB_FAST),$(RESULTS)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -69,11 +69,20 @@ closure2: closure
 	$(call stage,closure2,$(RESULTS)/8_closure.odb $(CLOSURE2_PARASITICS)/ctu_ss_100C_1v60.spef $(CLOSURE2_PARASITICS)/ctu_ff_n40C_1v95.spef $(RESULTS)/8_closure.def flow/closure2.tcl flow/eco_steps.tcl flow/repeaters_on_route.tcl flow/antenna_gates.tcl flow/route_buffers.py flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/9_closure.odb,CLOSURE2_SPEF_SLOW=$(CLOSURE2_PARASITICS)/ctu_ss_100C_1v60.spef CLOSURE2_SPEF_FAST=$(CLOSURE2_PARASITICS)/ctu_ff_n40C_1v95.spef $(OPENROAD) flow/closure2.tcl)
 	$(call stage,closure2_gds,$(RESULTS)/9_closure.def flow/gds.py $(SRAM_LEF),$(RESULTS)/9_closure.gds,$(call stream,9_closure,closure2.png))
 
+# third closure round (flow/closure_round.tcl) on the second round's database, with a setup margin of 0.1 ns
+# (the second round's 0.02 ns did not survive its route in run r18: +0.027 ns before, -0.056 ns after)
+CLOSURE3_PARASITICS := $(RESULTS)/closure3_parasitics
+CLOSURE3_ENV = CLOSURE_ROUND_IN=9_closure CLOSURE_ROUND_OUT=10_closure CLOSURE_ROUND_SETUP_MARGIN=0.1 CLOSURE_ROUND_SPEF_SLOW=$(CLOSURE3_PARASITICS)/ctu_ss_100C_1v60.spef CLOSURE_ROUND_SPEF_FAST=$(CLOSURE3_PARASITICS)/ctu_ff_n40C_1v95.spef
+closure3: closure2
+	$(call round_parasitics,closure3,9_closure,$(CLOSURE3_PARASITICS))
+	$(call stage,closure3,$(RESULTS)/9_closure.odb $(CLOSURE3_PARASITICS)/ctu_ss_100C_1v60.spef $(CLOSURE3_PARASITICS)/ctu_ff_n40C_1v95.spef $(RESULTS)/9_closure.def flow/closure_round.tcl flow/eco_steps.tcl flow/repeaters_on_route.tcl flow/antenna_gates.tcl flow/route_buffers.py flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/10_closure.odb,$(CLOSURE3_ENV) $(OPENROAD) flow/closure_round.tcl)
+	$(call stage,closure3_gds,$(RESULTS)/10_closure.def flow/gds.py $(SRAM_LEF),$(RESULTS)/10_closure.gds,$(call stream,10_closure,closure3.png))
+
 # hand-off views of the final database, one session for each corner
 # The final database is the second closure round's; FINAL=8_closure takes the first round's, FINAL=7_eco the
 # ECO stage's and FINAL=6_final the routed database before the ECO round.
 FINAL ?= 9_closure
-final_stage = $(if $(filter 9_closure,$(FINAL)),closure2,$(if $(filter 8_closure,$(FINAL)),closure,$(if $(filter 7_eco,$(FINAL)),eco,gds)))
+final_stage = $(if $(filter 10_closure,$(FINAL)),closure3,$(if $(filter 9_closure,$(FINAL)),closure2,$(if $(filter 8_closure,$(FINAL)),closure,$(if $(filter 7_eco,$(FINAL)),eco,gds))))
 views: $(final_stage)
 	$(call stage,views,$(RESULTS)/$(FINAL).odb flow/views.tcl $(wildcard constraints/*.sdc) $(RESULTS)/pin_order.txt,$(HANDOFF)/ctu.lef,VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
 	$(call stage,views_ss,$(RESULTS)/$(FINAL).odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_ss_100C_1v60.lib,VIEW_CORNER=ss_100C_1v60 VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
