@@ -1,11 +1,12 @@
 # A later closure round on a closure round's routed database, with the flow's own extraction of it:
 # CLOSURE_ROUND_IN and CLOSURE_ROUND_OUT name the databases, CLOSURE_ROUND_SPEF_SLOW and _FAST the extraction, and
 # CLOSURE_ROUND_SETUP_MARGIN the margin of the setup repair in ns. The second round (flow/closure2.tcl) is this
-# sequence with 8_closure, 9_closure and a margin of 0.02 ns. In run r18 that margin did not survive the route:
-# the second round's repair ended at +0.027 ns with the new nets unrouted, and the routed result read -0.056 ns at
-# sign-off on two endpoints. The round
+# sequence without its step 0, with 8_closure, 9_closure and a margin of 0.02 ns. In run r18 that margin did not
+# survive the route: the second round's repair ended at +0.027 ns with the new nets unrouted, and the routed
+# result read -0.056 ns at sign-off on two endpoints. The round
+#   0. moves the delay of the hclk tree's roots ahead of them (see below), where the first round left it in them;
 #   1. puts repeaters along the routed wires of every net still over a slew or capacitance limit
-#      (flow/repeaters_on_route.tcl, on the first round's DEF);
+#      (flow/repeaters_on_route.tcl, on the input database's DEF);
 #   2. repairs slew, capacitance, setup and hold on the extracted parasitics, legalizes the new and resized
 #      cells with every other cell locked, and routes again the nets whose pins changed or moved, and the nets
 #      still over a limit;
@@ -44,6 +45,38 @@ set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__
 remove_fillers
 record_state $block
 global_route -start_incremental -allow_congestion
+# The first round made the hclk tree's two root buffers clkdlybuf4s25_2 for the scan_clk port skew in shift
+# (flow/closure.tcl). Driving the trunk wire, such a root ended at 0.884 ns of slew at ss in run r18 (own clock
+# tree check, hclk_tree_root18215/X). Where the roots are delay buffers, they become clkbuf_16 again and one
+# clkdlybuf4s25_2 beside them takes the mux output ahead of both: on run r18's layout and sign-off extraction at
+# ss (new nets without wire) the hclk flops then sit 0.76 ns before scan_clk's mean register arrival in shift
+# (0.82 ns with the delayed roots, 1.23 ns with neither) and the trunk inputs' slew is 0.19 ns.
+set mux_pin [get_pins u_clocks/u_hclk_mux/u_cell/X]
+set delayed_roots {}
+foreach iterm [[[sta::sta_to_db_pin $mux_pin] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match hclk_tree_root* [$inst getName]]
+      && [string match *clkdlybuf* [[$inst getMaster] getName]]} {
+    lappend delayed_roots $inst
+  }
+}
+if {[llength $delayed_roots]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set root_pins {}
+  set x 0.0
+  set y 0.0
+  foreach root $delayed_roots {
+    replace_cell [$root getName] sky130_fd_sc_hd__clkbuf_16
+    lappend root_pins [get_pins [$root getName]/A]
+    lassign [$root getLocation] root_x root_y
+    set x [expr {$x + $root_x / double($dbu) / [llength $delayed_roots]}]
+    set y [expr {$y + $root_y / double($dbu) / [llength $delayed_roots]}]
+  }
+  insert_buffer -net [get_nets -of_objects $mux_pin] -load_pins $root_pins -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_2 \
+    -buffer_name hclk_root_delay -net_name hclk_root_delay_net -location [list $x $y]
+  puts $report "hclk tree roots [lmap root $delayed_roots {$root getName}]: clkbuf_16 again, one clkdlybuf4s25_2 ahead of them at ([format %.1f $x], [format %.1f $y]) um"
+}
+
 set over [violating_nets $block ${prefix}_violators_before.txt]
 puts $report "nets over a slew or capacitance limit: [llength $over]"
 puts $report "route repeaters: [repeaters_on_route $block $over $results/$round_in.def ${prefix}_repeaters]"
