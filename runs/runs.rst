@@ -179,6 +179,17 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - as r14
      - 0 router violations in every route; 0 antenna nets
      - not recorded
+   * - r18 closure rounds
+     - fe960be
+     - closure stage (4ea9591) and second closure round (6f37384) on r16's ECO database, own checks and sign-off
+       with ``--record`` (record of run r18); the final layout
+     - sign-off: -0.0557 at ss in func and capture (admit_time[1] to age[16]); tt and ff met. First round alone
+       -0.755
+     - sign-off, ss: -0.070 on 2 endpoints
+     - sign-off: met in every mode and corner (+0.056)
+     - as r16
+     - router count 878 after a DRT-1231 stop, 67 in a fresh session's check; DRC, LVS and antenna pass
+     - 780,023
 
 Three reports read run r10's final layout and sign-off folder without changing them: the hand-off views read back
 through LEF and Liberty (r10_views_readback.rst), the growth of cell area by class (r10_area_account.rst), and the
