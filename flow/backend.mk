@@ -69,13 +69,12 @@ closure2: closure
 	$(call stage,closure2,$(RESULTS)/8_closure.odb $(CLOSURE2_PARASITICS)/ctu_ss_100C_1v60.spef $(CLOSURE2_PARASITICS)/ctu_ff_n40C_1v95.spef $(RESULTS)/8_closure.def flow/closure2.tcl flow/eco_steps.tcl flow/repeaters_on_route.tcl flow/antenna_gates.tcl flow/route_buffers.py flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/9_closure.odb,CLOSURE2_SPEF_SLOW=$(CLOSURE2_PARASITICS)/ctu_ss_100C_1v60.spef CLOSURE2_SPEF_FAST=$(CLOSURE2_PARASITICS)/ctu_ff_n40C_1v95.spef $(OPENROAD) flow/closure2.tcl)
 	$(call stage,closure2_gds,$(RESULTS)/9_closure.def flow/gds.py $(SRAM_LEF),$(RESULTS)/9_closure.gds,$(call stream,9_closure,closure2.png))
 
-# third closure round (flow/closure_round.tcl) on the second round's database, with a setup margin of 0.1 ns
-# (the second round's 0.02 ns did not survive its route in run r18: +0.027 ns before, -0.056 ns after)
+# third closure round (flow/closure3.tcl) on the second round's database: the hclk root delay moved ahead of the
+# roots, setup repaired by sizing alone, a route of the changed nets
 CLOSURE3_PARASITICS := $(RESULTS)/closure3_parasitics
-CLOSURE3_ENV = CLOSURE_ROUND_IN=9_closure CLOSURE_ROUND_OUT=10_closure CLOSURE_ROUND_SETUP_MARGIN=0.1 CLOSURE_ROUND_SPEF_SLOW=$(CLOSURE3_PARASITICS)/ctu_ss_100C_1v60.spef CLOSURE_ROUND_SPEF_FAST=$(CLOSURE3_PARASITICS)/ctu_ff_n40C_1v95.spef
 closure3: closure2
 	$(call round_parasitics,closure3,9_closure,$(CLOSURE3_PARASITICS))
-	$(call stage,closure3,$(RESULTS)/9_closure.odb $(CLOSURE3_PARASITICS)/ctu_ss_100C_1v60.spef $(CLOSURE3_PARASITICS)/ctu_ff_n40C_1v95.spef $(RESULTS)/9_closure.def flow/closure_round.tcl flow/eco_steps.tcl flow/repeaters_on_route.tcl flow/antenna_gates.tcl flow/route_buffers.py flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/10_closure.odb,$(CLOSURE3_ENV) $(OPENROAD) flow/closure_round.tcl)
+	$(call stage,closure3,$(RESULTS)/9_closure.odb $(CLOSURE3_PARASITICS)/ctu_ss_100C_1v60.spef $(CLOSURE3_PARASITICS)/ctu_ff_n40C_1v95.spef flow/closure3.tcl flow/eco_steps.tcl flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/10_closure.odb,CLOSURE3_SPEF_SLOW=$(CLOSURE3_PARASITICS)/ctu_ss_100C_1v60.spef CLOSURE3_SPEF_FAST=$(CLOSURE3_PARASITICS)/ctu_ff_n40C_1v95.spef $(OPENROAD) flow/closure3.tcl)
 	$(call stage,closure3_gds,$(RESULTS)/10_closure.def flow/gds.py $(SRAM_LEF),$(RESULTS)/10_closure.gds,$(call stream,10_closure,closure3.png))
 
 # hand-off views of the final database, one session for each corner
