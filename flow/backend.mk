@@ -54,7 +54,7 @@ eco: gds
 # The closure stage is a second ECO round on the ECO stage's database, on the flow's own extraction of it
 # (flow/closure.tcl): loads moved off detoured repeater chains, repeaters along the routed wires of the nets over
 # a slew or capacitance limit, the repairs, a route of the changed nets and the antenna rounds; with the second
-# round below it is part of the default flow since run r18.
+# and third rounds below it is part of the default flow since run r18.
 CLOSURE_PARASITICS := $(RESULTS)/closure_parasitics
 closure: eco
 	$(call round_parasitics,closure,7_eco,$(CLOSURE_PARASITICS))
@@ -78,9 +78,9 @@ closure3: closure2
 	$(call stage,closure3_gds,$(RESULTS)/10_closure.def flow/gds.py $(SRAM_LEF),$(RESULTS)/10_closure.gds,$(call stream,10_closure,closure3.png))
 
 # hand-off views of the final database, one session for each corner
-# The final database is the second closure round's; FINAL=8_closure takes the first round's, FINAL=7_eco the
-# ECO stage's and FINAL=6_final the routed database before the ECO round.
-FINAL ?= 9_closure
+# The final database is the third closure round's; FINAL=9_closure and 8_closure take the second and first
+# rounds', FINAL=7_eco the ECO stage's and FINAL=6_final the routed database before the ECO round.
+FINAL ?= 10_closure
 final_stage = $(if $(filter 10_closure,$(FINAL)),closure3,$(if $(filter 9_closure,$(FINAL)),closure2,$(if $(filter 8_closure,$(FINAL)),closure,$(if $(filter 7_eco,$(FINAL)),eco,gds))))
 views: $(final_stage)
 	$(call stage,views,$(RESULTS)/$(FINAL).odb flow/views.tcl $(wildcard constraints/*.sdc) $(RESULTS)/pin_order.txt,$(HANDOFF)/ctu.lef,VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)

@@ -2,10 +2,10 @@ include = ["signoff/ctu.limits.toml", "signoff/ctu.power.toml"]
 design = "design.json"
 patience = 4
 
-# the final layout is the second closure round's; -D final=8_closure judges the first round's, -D final=7_eco
-# the ECO stage's and -D final=6_final the routed layout before the ECO round
+# the final layout is the third closure round's; -D final=9_closure and 8_closure judge the second and first
+# rounds', -D final=7_eco the ECO stage's and -D final=6_final the routed layout before the ECO round
 [vars]
-final = "9_closure"
+final = "10_closure"
 
 [files]
 synth = "build/ctu/1_synth.v"
