@@ -949,6 +949,10 @@ register on a port path within 1.2 ns of scan_clk's mean arrival at ss; the clk_
 The closure stage therefore makes the hclk tree's root buffers ``clkdlybuf4s25_2`` cells: on run r16's layout the
 hclk flops moved from 1.24 ns to 0.83 ns before the mean at ss (measured with the sign-off extraction, before the
 stage's route). The whole hclk tree moves together, so its own paths and its port budgets keep their margins.
+Driving the longer trunk wire, one of those roots reached 0.884 ns of slew at ss in run r18, over the tree's
+0.5 ns, so the third closure round makes both roots ``clkbuf_16`` again and puts one ``clkdlybuf4s25_2`` beside
+them, on the mux output, ahead of both: in run r20 sign-off read the hclk flops 0.751 ns before the mean at ss,
+and the own clock tree check 0.265 ns of slew on the hclk tree.
 
 .. list-table:: Clock pins and roots
    :header-rows: 1

@@ -112,7 +112,7 @@ its port budgets (counted from its mean arrival) and its crossings (bounded with
 Sign-off's clocks check passed on ``9_closure`` (section Sign-off). The own clock tree check, though, found the
 weak root on the longer of the two trunk wires: 0.884 ns of slew at ss at ``hclk_tree_root18215/X`` and
 ``hclk_tree_trunk18213/A`` (0.520 ns at tt), over its 0.5 ns tree slew limit. The third closure round puts the
-delay ahead of the roots instead (record of run r19, if it lands; ``flow/closure_round.tcl``).
+delay ahead of the roots instead (records of runs r19 and r20, ``flow/closure3.tcl``).
 
 Sign-off
 --------
@@ -150,4 +150,22 @@ slacks); the clock tree check fails. At ss in func: clk_sys 3.620 to 4.643 ns (s
 3.405 to 3.834 ns (skew 0.430 ns); tree slew up to 0.827 ns on clk_sys (``clk_sys_tree_trunk17800/A``), 0.645 ns on
 clk_ro and 0.884 ns on hclk (above). Its negative cases were rejected as required.
 
-Not done in this run: a release run, and the flow-against-sign-off slack table on this layout.
+Flow against sign-off
+---------------------
+
+``make compare-slack`` on ``9_closure`` (hand-off extraction; each mode's SDC and the flow SDC in a session of their
+own at each corner, against this sign-off run's figures) reported 19 of 36 rows flagged. Every flagged row is the
+flow SDC's: each mode's own session agrees with sign-off within 0.1 ps in all 36 rows where both have a figure, and
+the flow SDC is never looser than sign-off. The flow SDC leaves scan_en and test_mode free, so it times at once
+what the modes time apart, and its worst path of a row can belong to another mode:
+
+- setup at ss is the same path in all three (-0.0557 ns, func and capture); every hold row agrees within 0.1 ps;
+- setup at tt and ff (flow 2.929 and 4.235 ns against 5.272 and 5.638 ns in func) ends at the controllers' latch
+  ``u_scan_ready/D``, which the flow times as a path of one cycle and shift bounds with a maximum delay of 10 ns
+  without clock latency (specification, section Timing constraints);
+- recovery (flow 0.316 ns at ss) is capture's reset recovery at ``read_address[7]_reg/RESET_B``, equal to
+  capture's figure at each corner; func and shift read more;
+- removal in shift reads 0.186 to 0.505 ns more than the flow, which takes func's; capture has no removal check in
+  sign-off (the flow's figure stands alone there).
+
+Not done in this run: a release run.

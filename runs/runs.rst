@@ -190,6 +190,26 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - as r16
      - router count 878 after a DRT-1231 stop, 67 in a fresh session's check; DRC, LVS and antenna pass
      - 780,023
+   * - r19 third round, repeaters
+     - fe960be
+     - third closure round of d38d736 (repeaters, repairs with 0.1 ns of setup margin, hclk root delay ahead of
+       the roots) on r18's final database; flow extraction (record of run r19); not signed off, not kept
+     - flow extraction: -0.072 (now[0] to stage1_start[16]); r18's input -0.056
+     - flow extraction: -0.072
+     - flow extraction: +0.056
+     - as r16
+     - 0 router violations in every route; 0 antenna nets; 245 slew and 2 capacitance pins
+     - not recorded
+   * - r20 third round, sizing
+     - fe960be
+     - third closure round of d10b873 (hclk root delay ahead of the roots, setup by sizing alone) on r18's final
+       database, own checks and sign-off with ``--record`` (record of run r20); the final layout
+     - sign-off: +0.072 at ss in func and capture; tt and ff met
+     - sign-off: 0
+     - sign-off: met in every mode and corner (+0.056)
+     - as r16
+     - 0 router violations after its route, 67 in a fresh session's check; DRC, LVS and antenna pass
+     - 780,069
 
 Three reports read run r10's final layout and sign-off folder without changing them: the hand-off views read back
 through LEF and Liberty (r10_views_readback.rst), the growth of cell area by class (r10_area_account.rst), and the

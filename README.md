@@ -17,16 +17,17 @@ each finding with the test or run that covers it. The [runs](runs/runs.rst) tabl
 ## Status
 
 The block is **not signed off**. RTL, testbench and flow are at full size, and every stage from synthesis through
-GDS, the ECO round, two closure rounds, the hand-off views and sign-off is scripted and reproducible from a clean
-checkout. The final layout is that of run r18 ([record](runs/r18_closure_rounds.rst)): the RTL of commit fe960be,
-run r16's layout up to the ECO round ([record](runs/r16_time_counter.rst)), then the closure stage (commit 4ea9591)
-and the second closure round (commit 6f37384), with its own checks and `signoff run signoff/ctu.toml --record` at
-commit 5ca1dae. The sign-off run ends **SIGNOFF OPEN**: 28 checks passed, among them DRC, LVS, antenna, clocks,
-equivalence, gate-level simulation, crossings, placement, routing, power and IR drop, and slack and electrical are
-open with pending rows. runs/signoff.csv holds its figures. The figures below come from that run and from the own
-checks of the same layout.
+GDS, the ECO round, three closure rounds, the hand-off views and sign-off is scripted and reproducible from a clean
+checkout. The final layout is that of run r20 ([record](runs/r20_sizing_round.rst)): the RTL of commit fe960be, run
+r16's layout up to the ECO round ([record](runs/r16_time_counter.rst)), the first and second closure rounds of run
+r18 ([record](runs/r18_closure_rounds.rst), commits 4ea9591 and 6f37384) and the third round (commit d10b873), with
+its own checks and `signoff run signoff/ctu.toml --record` at commit d78c5df. The sign-off run ends **SIGNOFF
+OPEN**: 29 checks passed, among them slack in every mode and corner, DRC, LVS, antenna, clocks, equivalence,
+gate-level simulation, crossings, placement, routing, power and IR drop, and electrical (slew) is open with a
+pending row. runs/signoff.csv holds its figures. The figures below come from that run and from the own checks of
+the same layout.
 
-| target | limit | measured, run r18 |
+| target | limit | measured, run r20 |
 |---|---|---|
 | throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 |
 | trigger latency, min and max | at most 19, constant | 18 and 18 (per bench run: run r14's [table](runs/r14_release.rst)) |
@@ -35,16 +36,16 @@ checks of the same layout.
 | mutants, control logic | 14 of 20 | 19 of 20 (the survivor cannot be told apart at the ports, review row M2) |
 | coverage, lines and branches | 90% | 99.7% and 99.7% |
 | clock controller pulses, every mode transition | two full pulses, none under 45% | 50% narrowest, 2 pulses per request, on the RTL, the controller netlist and the final netlist |
-| cells | at most 74,000 | 42,823 synthesized; 65,885 placed, cell area 780,023 um2 |
+| cells | at most 74,000 | 42,823 synthesized; 65,887 placed, cell area 780,069 um2 |
 | die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.96%) |
 | global route | no overflow | 104 (run r16's global route stage) |
-| detailed route, DRC, LVS | clean | DRC and LVS pass; the router's own check of the written database reads 67 (metal spacing and minimum area), where the second round's route, interrupted once (DRT-1231), counted 878 |
+| detailed route, DRC, LVS | clean | DRC and LVS pass; the router's own check of the written database reads 67 (metal spacing and minimum area), where the second round's route, interrupted once (DRT-1231), counted 878 and the third round's ended at 0 |
 | antenna | clean | pass (0 nets) |
-| setup, hold, removal, recovery in every mode, ss to ff | met | setup -0.0557 ns at ss in func and capture (admit_time[1] to age[16], 2 endpoints, 0.070 ns in all); met at tt and ff; hold (+0.056 ns), removal and recovery met |
-| electrical limits | none over | 255 slew pins at ss (worst 1.075 ns), 7 at tt, 0 at ff; capacitance 0 |
+| setup, hold, removal, recovery in every mode, ss to ff | met | met in every mode and corner: setup +0.072 ns at ss (func and capture), hold +0.056 ns at ff, removal and recovery met |
+| electrical limits | none over | 255 slew pins at ss (worst 1.075 ns), 5 at tt, 0 at ff; capacitance 0 |
 | clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.620 to 4.643 ns, skew 1.023 ns |
-| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.405 to 3.834 ns, skew 0.430 ns |
-| sign-off `clocks` | pass | pass; scan_clk port skew in shift at ss 0.816 ns (run r16: 1.2408 ns) |
+| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.405 to 3.835 ns, skew 0.430 ns |
+| sign-off `clocks` | pass | pass; scan_clk port skew in shift at ss 0.751 ns (run r16: 1.2408 ns) |
 | power on the workload, static IR drop | reported; 3% | 114.2 mW; 0.23% |
 | hand-off views read back | model within 50 ps of flat | LEF and Liberty link; model within 27 ps of flat at ss, 14 ps at tt, 5 ps at ff |
 | scan shift, four-state reset, floorplan, pin table | pass | pass |
@@ -53,21 +54,18 @@ Closed: specification and review table, reference model, full-size RTL with the 
 time counter of fe960be, self-checking testbench with twelve runs, mutants, coverage and the pulse simulation over
 every mode transition, constraints for func, shift and capture under the locked limits, the fixed outline, the
 floorplan with the read-data registers beside the rings, the clock tree plan with its derived budgets, the ECO round
-with its antenna rounds, the hand-off views with their readback check, the committed pin table (checked in CI), the
-area account, the latency tables and release 1.0.
+with its antenna rounds, the closure rounds (setup, hold, recovery and removal met in every mode and corner,
+antenna clean, sign-off's clocks check met), the hand-off views with their readback check, the committed pin table
+(checked in CI), the area account, the latency tables and release 1.0.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
 
-- Setup on two endpoints (-0.0557 ns at ss, `admit_time[1]` to `age[16]`). The second closure round's repair ended
-  at +0.027 ns before its new nets were routed, and their route took the rest. The third closure round
-  (`make closure3`, a setup margin of 0.1 ns) is built for this and has not yet been signed off.
-- Slew on 255 pins at ss (7 at tt): short nets of a222oi_1 cells, which have no larger size, clock tree nets, and
-  nets under the 600 um at which the planner puts a repeater, which repair_design sizes without their wire. The two
-  closure rounds took the ECO round's 1,878 pins and 17 capacitance pins to 255 and 0.
-- Clock trees: insertion over 3.5 ns on both domains, clk_sys skew over 0.6 ns, tree slew over 0.5 ns at ss (among
-  them the hclk root delay buffer that the first closure round makes, 0.884 ns, which the third round moves ahead
-  of the roots). Three trees missed the limits, and the specification derives that the planned levels need 4.52 ns
-  at the measured wire figures.
+- Slew on 255 pins at ss (5 at tt): short nets of a222oi_1 cells, which have no larger size, clock tree nets, and
+  nets under the 600 um at which the planner puts a repeater, which repair_design sizes without their wire. The
+  closure rounds took the ECO round's 1,878 slew pins and 17 capacitance pins to 255 and 0.
+- Clock trees: insertion over 3.5 ns on both domains, clk_sys skew over 0.6 ns, tree slew over 0.5 ns at ss. Three
+  trees missed the limits, and the specification derives that the planned levels need 4.52 ns at the measured wire
+  figures.
 - Global route overflow (104), which detailed routing clears.
 
 ## Release 1.0
@@ -109,9 +107,9 @@ runs whatever the others give, and sign-off runs when one of them fails. `signof
 judges the routed layout before the ECO round. `make closure` runs the closure stage on the ECO stage's database: the hclk root delay for the scan_clk
 port skew, loads moved off detoured repeater chains, repeaters along the routed wires of the nets over a slew or
 capacitance limit, the repairs, a route of the changed nets and the antenna rounds; `make closure2` repeats the
-repeaters, repairs, route and antenna rounds on its result (`9_closure`, the final layout), and `make closure3`
-runs a third round (`flow/closure_round.tcl`) with a setup margin of 0.1 ns (`FINAL=10_closure`). `FINAL=` and
-`-D final=` take `8_closure`, `7_eco` or `6_final` for the earlier layouts. `scripts/route_drc.tcl`
+repeaters, repairs, route and antenna rounds on its result, and `make closure3` moves the hclk root delay ahead of
+the roots and repairs setup by sizing alone (`10_closure`, the final layout). `FINAL=` and `-D final=` take
+`9_closure`, `8_closure`, `7_eco` or `6_final` for the earlier layouts. `scripts/route_drc.tcl`
 counts the router's own rule violations in a written database. The stages rerun when the content of their inputs changes (a hash
 stamp each). `STAMP_ONLY=1` stamps existing results after a change to how the hash is formed. `make place-image` and
 `make congestion-image` draw the placement and the global route's overflow. `make layout-picture` draws the final layout at README size. `make compare-slack` sets the
