@@ -39,7 +39,7 @@ the same layout.
 | cells | at most 74,000 | 42,823 synthesized; 65,887 placed, cell area 780,069 um2 |
 | die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.96%) |
 | global route | no overflow | 104 (run r16's global route stage) |
-| detailed route, DRC, LVS | clean | DRC and LVS pass; the router's own check of the written database reads 67 (metal spacing and minimum area), where the second round's route, interrupted once (DRT-1231), counted 878 and the third round's ended at 0 |
+| detailed route, DRC, LVS | clean | DRC and LVS pass; the router's own check of the written database reads 67 (metal spacing and non-sufficient metal overlap), where the second round's route, interrupted once (DRT-1231), counted 878 and the third round's ended at 0 |
 | antenna | clean | pass (0 nets) |
 | setup, hold, removal, recovery in every mode, ss to ff | met | met in every mode and corner: setup +0.072 ns at ss (func and capture), hold +0.056 ns at ff, removal and recovery met |
 | electrical limits | none over | 255 slew pins at ss (worst 1.075 ns), 5 at tt, 0 at ff; capacitance 0 |
