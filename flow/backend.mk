@@ -13,7 +13,7 @@ CELL_GDS := $(SC_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
 # stream from the DEF, with the kit's cell and ring layouts merged in
 stream = klayout -zz -rd def_path=$(RESULTS)/$(1).def -rd gds_path=$(RESULTS)/$(1).gds -rd top_name=ctu -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" -rd cells_gds="$(CELL_GDS)" -rd image_path=$(RESULTS)/$(2) -r flow/gds.py
 
-.PHONY: cts grt route finish gds eco closure closure2 closure3 views layout-picture check-clock-tree check-clock-tree-negative
+.PHONY: cts grt route finish gds eco closure closure2 closure3 closure4 closure5 closure6 views layout-picture check-clock-tree check-clock-tree-negative
 
 cts: place
 	$(call stage,cts,$(RESULTS)/3_place.odb flow/cts.tcl flow/corners.tcl flow/rc.tcl $(SDC_INPUTS) $(SC_LIB_FAST),$(RESULTS)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -77,11 +77,34 @@ closure3: closure2
 	$(call stage,closure3,$(RESULTS)/9_closure.odb $(CLOSURE3_PARASITICS)/ctu_ss_100C_1v60.spef $(CLOSURE3_PARASITICS)/ctu_ff_n40C_1v95.spef flow/closure3.tcl flow/eco_steps.tcl flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/10_closure.odb,CLOSURE3_SPEF_SLOW=$(CLOSURE3_PARASITICS)/ctu_ss_100C_1v60.spef CLOSURE3_SPEF_FAST=$(CLOSURE3_PARASITICS)/ctu_ff_n40C_1v95.spef $(OPENROAD) flow/closure3.tcl)
 	$(call stage,closure3_gds,$(RESULTS)/10_closure.def flow/gds.py $(SRAM_LEF),$(RESULTS)/10_closure.gds,$(call stream,10_closure,closure3.png))
 
+# Two slew rounds (flow/slew_round.tcl) on the third round's database: the nets over the slew limit, each by
+# its driver's kind (clock repeaters where a row lies along the wire, buffer sizes, buffers after gates at their
+# largest size, a222oi_1 split), setup by sizing, hold, a route of the changed nets. The second round mends on
+# the first one's routed wires what the first could only time without wire.
+CLOSURE4_PARASITICS := $(RESULTS)/closure4_parasitics
+closure4: closure3
+	$(call round_parasitics,closure4,10_closure,$(CLOSURE4_PARASITICS))
+	$(call stage,closure4,$(RESULTS)/10_closure.odb $(CLOSURE4_PARASITICS)/ctu_ss_100C_1v60.spef $(CLOSURE4_PARASITICS)/ctu_ff_n40C_1v95.spef $(RESULTS)/10_closure.def flow/slew_round.tcl flow/eco_steps.tcl flow/route_buffers.py flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/11_closure.odb,ROUND=closure4 ROUND_IN=10_closure ROUND_OUT=11_closure ROUND_SPEF_SLOW=$(CLOSURE4_PARASITICS)/ctu_ss_100C_1v60.spef ROUND_SPEF_FAST=$(CLOSURE4_PARASITICS)/ctu_ff_n40C_1v95.spef $(OPENROAD) flow/slew_round.tcl)
+	$(call stage,closure4_gds,$(RESULTS)/11_closure.def flow/gds.py $(SRAM_LEF),$(RESULTS)/11_closure.gds,$(call stream,11_closure,closure4.png))
+
+CLOSURE5_PARASITICS := $(RESULTS)/closure5_parasitics
+closure5: closure4
+	$(call round_parasitics,closure5,11_closure,$(CLOSURE5_PARASITICS))
+	$(call stage,closure5,$(RESULTS)/11_closure.odb $(CLOSURE5_PARASITICS)/ctu_ss_100C_1v60.spef $(CLOSURE5_PARASITICS)/ctu_ff_n40C_1v95.spef $(RESULTS)/11_closure.def flow/slew_round.tcl flow/eco_steps.tcl flow/route_buffers.py flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/12_closure.odb,ROUND=closure5 ROUND_IN=11_closure ROUND_OUT=12_closure ROUND_SPEF_SLOW=$(CLOSURE5_PARASITICS)/ctu_ss_100C_1v60.spef ROUND_SPEF_FAST=$(CLOSURE5_PARASITICS)/ctu_ff_n40C_1v95.spef $(OPENROAD) flow/slew_round.tcl)
+	$(call stage,closure5_gds,$(RESULTS)/12_closure.def flow/gds.py $(SRAM_LEF),$(RESULTS)/12_closure.gds,$(call stream,12_closure,closure5.png))
+
+# clock ECO on the second slew round's database (flow/closure6.tcl): the clock repeaters of the clk_sys root hop
+# to trunk17800 taken out again, for sign-off's port skew of scan_clk in shift
+closure6: closure5
+	$(call stage,closure6,$(RESULTS)/12_closure.odb flow/closure6.tcl flow/eco_steps.tcl flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/13_closure.odb,$(OPENROAD) flow/closure6.tcl)
+	$(call stage,closure6_gds,$(RESULTS)/13_closure.def flow/gds.py $(SRAM_LEF),$(RESULTS)/13_closure.gds,$(call stream,13_closure,closure6.png))
+
 # hand-off views of the final database, one session for each corner
-# The final database is the third closure round's; FINAL=9_closure and 8_closure take the second and first
-# rounds', FINAL=7_eco the ECO stage's and FINAL=6_final the routed database before the ECO round.
-FINAL ?= 10_closure
-final_stage = $(if $(filter 10_closure,$(FINAL)),closure3,$(if $(filter 9_closure,$(FINAL)),closure2,$(if $(filter 8_closure,$(FINAL)),closure,$(if $(filter 7_eco,$(FINAL)),eco,gds))))
+# The final database is the second slew round's (12_closure); FINAL=11_closure, 10_closure, 9_closure and
+# 8_closure take the earlier rounds', FINAL=7_eco the ECO stage's and FINAL=6_final the routed database before
+# the ECO round.
+FINAL ?= 13_closure
+final_stage = $(if $(filter 13_closure,$(FINAL)),closure6,$(if $(filter 12_closure,$(FINAL)),closure5,$(if $(filter 11_closure,$(FINAL)),closure4,$(if $(filter 10_closure,$(FINAL)),closure3,$(if $(filter 9_closure,$(FINAL)),closure2,$(if $(filter 8_closure,$(FINAL)),closure,$(if $(filter 7_eco,$(FINAL)),eco,gds)))))))
 views: $(final_stage)
 	$(call stage,views,$(RESULTS)/$(FINAL).odb flow/views.tcl $(wildcard constraints/*.sdc) $(RESULTS)/pin_order.txt,$(HANDOFF)/ctu.lef,VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
 	$(call stage,views_ss,$(RESULTS)/$(FINAL).odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_ss_100C_1v60.lib,VIEW_CORNER=ss_100C_1v60 VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)

@@ -2,10 +2,11 @@ include = ["signoff/ctu.limits.toml", "signoff/ctu.power.toml"]
 design = "design.json"
 patience = 4
 
-# the final layout is the third closure round's; -D final=9_closure and 8_closure judge the second and first
-# rounds', -D final=7_eco the ECO stage's and -D final=6_final the routed layout before the ECO round
+# the final layout is the clock ECO's on the two slew rounds; -D final=12_closure and 11_closure judge the slew
+# rounds', -D final=10_closure, 9_closure and 8_closure the closure rounds', -D final=7_eco the ECO stage's and
+# -D final=6_final the routed layout before the ECO round
 [vars]
-final = "10_closure"
+final = "13_closure"
 
 [files]
 synth = "build/ctu/1_synth.v"
