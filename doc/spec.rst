@@ -954,6 +954,15 @@ Driving the longer trunk wire, one of those roots reached 0.884 ns of slew at ss
 them, on the mux output, ahead of both: in run r20 sign-off read the hclk flops 0.751 ns before the mean at ss,
 and the own clock tree check 0.265 ns of slew on the hclk tree.
 
+The root hops that run 1.3 to 1.75 mm from the roots at the west pin to the east trunks reached 0.51 to 0.83 ns of
+slew at ss in run r20, over the 0.5 ns limit of the constraints. The slew rounds put ``clkbuf_16`` repeaters along
+their routed wires where a row lies beside the wire, one per 700 um, and none where the wire crosses the ring field
+(``clk_sys_tree_root_net17802`` and ``..._17804`` stay over the limit). Each such repeater costs about 0.3 ns more
+than the wire delay it takes away, so the repeaters also move the insertion of their subtrees: three of them on the
+hop to trunk17800, which runs round the ring field by the north edge, put its registers 1.21 ns after scan_clk's
+mean arrival in shift (run r23). The clock ECO after the rounds takes the first of those three out again (run
+r24), and that hop keeps about 1,400 um of wire on ``clk_sys_tree_root17801``.
+
 .. list-table:: Clock pins and roots
    :header-rows: 1
    :widths: 14 30 30 26

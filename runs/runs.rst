@@ -210,6 +210,57 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - as r16
      - 0 router violations after its route, 67 in a fresh session's check; DRC, LVS and antenna pass
      - 780,069
+   * - r21 slew round trial, 0.45 ns
+     - fe960be
+     - first form of the slew round on r20's final database, counting against 0.45 ns (record of runs r21 and
+       r22); stopped in its antenna rounds, not kept
+     - not timed
+     - not timed
+     - not judged
+     - as r16
+     - 21,860 to 0 router violations; 86 antenna nets after the route
+     - not recorded
+   * - r22 slew round trial, 0.48 ns
+     - fe960be
+     - the same round counting against 0.48 ns (record of runs r21 and r22); flow extraction; not signed off,
+       not kept
+     - flow extraction: -0.234 (rst_ro_n recovery)
+     - flow extraction: -13.3
+     - flow extraction: -0.074
+     - as r16
+     - 0 router violations; 0 antenna nets; 76 slew pins at ss
+     - not recorded
+   * - r23 two slew rounds
+     - fe960be
+     - ``make closure5`` (``flow/slew_round.tcl`` twice) on r20's final database, own checks and sign-off with
+       ``--record`` (record of run r23); the clock ECO of r25 continues from its database
+     - sign-off: +0.075 at ss in func and capture
+     - sign-off: 0
+     - sign-off: met in every mode and corner (+0.051)
+     - as r16
+     - 0 router violations; DRC, LVS and antenna pass; 21 slew pins at ss; clocks fail (scan_clk port skew
+       1.2136 ns in shift)
+     - 785,782
+   * - r24 clock ECO, one repeater
+     - fe960be
+     - ``make closure6`` taking the first of the three clock repeaters out of r23's trunk17800 hop (record of runs
+       r24 and r25); sign-off stopped after its clocks check; not kept
+     - sign-off: +0.075 at ss
+     - sign-off: 0
+     - sign-off: met (+0.051)
+     - as r16
+     - 0 router violations after its route; clocks fail (1.2018 ns); 23 slew pins at ss
+     - not recorded
+   * - r25 clock ECO, three repeaters
+     - fe960be
+     - ``make closure6`` of 7a84976 (all three repeaters out) on r23's database, own checks and sign-off with
+       ``--record`` (record of runs r24 and r25); the final layout
+     - sign-off: +0.075 at ss in func and capture; tt and ff met
+     - sign-off: 0
+     - sign-off: met in every mode and corner (+0.050)
+     - as r16
+     - 0 router violations after its route; DRC, LVS and antenna pass; 24 slew pins at ss, 3 at tt, 2 at ff
+     - 785,707
 
 Three reports read run r10's final layout and sign-off folder without changing them: the hand-off views read back
 through LEF and Liberty (r10_views_readback.rst), the growth of cell area by class (r10_area_account.rst), and the

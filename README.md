@@ -7,7 +7,7 @@ macros), histograms them in 80 bins of one eighth cycle, finds the leading time 
 trigger word east 18 cycles after its time slice. On a trigger accept it reads the matching hits back out of the
 rings on the 62.5 MHz link clock. An AHB-Lite slave on the north edge holds the configuration.
 
-![final layout of run r16: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r16_layout.png)
+![final layout of run r25: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r25_layout.png)
 
 The [specification](doc/spec.rst) gives the design with its floorplan and clocking, the
 [interface specification](doc/interface.rst) every port and register, the [integration notes](doc/integration.rst)
@@ -17,17 +17,18 @@ each finding with the test or run that covers it. The [runs](runs/runs.rst) tabl
 ## Status
 
 The block is **not signed off**. RTL, testbench and flow are at full size, and every stage from synthesis through
-GDS, the ECO round, three closure rounds, the hand-off views and sign-off is scripted and reproducible from a clean
-checkout. The final layout is that of run r20 ([record](runs/r20_sizing_round.rst)): the RTL of commit fe960be, run
-r16's layout up to the ECO round ([record](runs/r16_time_counter.rst)), the first and second closure rounds of run
-r18 ([record](runs/r18_closure_rounds.rst), commits 4ea9591 and 6f37384) and the third round (commit d10b873), with
-its own checks and `signoff run signoff/ctu.toml --record` at commit d78c5df. The sign-off run ends **SIGNOFF
-OPEN**: 29 checks passed, among them slack in every mode and corner, DRC, LVS, antenna, clocks, equivalence,
-gate-level simulation, crossings, placement, routing, power and IR drop, and electrical (slew) is open with a
-pending row. runs/signoff.csv holds its figures. The figures below come from that run and from the own checks of
-the same layout.
+GDS, the ECO round, three closure rounds, two slew rounds, a clock ECO, the hand-off views and sign-off is scripted
+and reproducible from a clean checkout. The final layout is that of run r25 ([record](runs/r24_r25_clock_eco.rst)):
+the RTL of commit fe960be, run r16's layout up to the ECO round ([record](runs/r16_time_counter.rst)), the three
+closure rounds of runs r18 and r20 ([r18](runs/r18_closure_rounds.rst), [r20](runs/r20_sizing_round.rst)), the two
+slew rounds of run r23 ([record](runs/r23_slew_rounds.rst)) and the clock ECO of run r25, with its own checks and
+`signoff run signoff/ctu.toml --record`. The sign-off run ends **SIGNOFF OPEN**: 29 checks passed, among them slack in
+every mode and corner, DRC, LVS, antenna, clocks, equivalence, gate-level simulation, crossings, placement, routing,
+power and IR drop, and electrical (slew) is open with a pending row. runs/signoff.csv holds its figures. The
+figures below come from that run and from the own checks of the same layout, made in a checkout whose flow,
+constraints and sign-off configuration are those of commit 7a84976.
 
-| target | limit | measured, run r20 |
+| target | limit | measured, run r25 |
 |---|---|---|
 | throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 |
 | trigger latency, min and max | at most 19, constant | 18 and 18 (per bench run: run r14's [table](runs/r14_release.rst)) |
@@ -36,17 +37,17 @@ the same layout.
 | mutants, control logic | 14 of 20 | 19 of 20 (the survivor cannot be told apart at the ports, review row M2) |
 | coverage, lines and branches | 90% | 99.7% and 99.7% |
 | clock controller pulses, every mode transition | two full pulses, none under 45% | 50% narrowest, 2 pulses per request, on the RTL, the controller netlist and the final netlist |
-| cells | at most 74,000 | 42,823 synthesized; 65,887 placed, cell area 780,069 um2 |
+| cells | at most 74,000 | 42,823 synthesized; 66,283 placed, cell area 785,707 um2 |
 | die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.96%) |
 | global route | no overflow | 104 (run r16's global route stage) |
-| detailed route, DRC, LVS | clean | DRC and LVS pass; the router's own check of the written database reads 67 (metal spacing and non-sufficient metal overlap), where the second round's route, interrupted once (DRT-1231), counted 878 and the third round's ended at 0 |
+| detailed route, DRC, LVS | clean | DRC and LVS pass, sign-off counts 0 router violations, and each slew round's and the clock ECO's route ended at 0; `scripts/route_drc.tcl` in a fresh session was not run on this layout (run r20's: 67) |
 | antenna | clean | pass (0 nets) |
-| setup, hold, removal, recovery in every mode, ss to ff | met | met in every mode and corner: setup +0.072 ns at ss (func and capture), hold +0.056 ns at ff, removal and recovery met |
-| electrical limits | none over | 255 slew pins at ss (worst 1.075 ns), 5 at tt, 0 at ff; capacitance 0 |
-| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.620 to 4.643 ns, skew 1.023 ns |
-| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.405 to 3.835 ns, skew 0.430 ns |
-| sign-off `clocks` | pass | pass; scan_clk port skew in shift at ss 0.751 ns (run r16: 1.2408 ns) |
-| power on the workload, static IR drop | reported; 3% | 114.2 mW; 0.23% |
+| setup, hold, removal, recovery in every mode, ss to ff | met | met in every mode and corner: setup +0.075 ns at ss (func and capture), hold +0.050 ns at ff, removal and recovery met |
+| electrical limits | none over | 24 slew pins at ss (worst 1.352 ns, `clk_sys_tree_trunk17800/A`), 3 at tt, 2 at ff; capacitance 0 (run r20: 255, 5 and 0) |
+| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.645 to 5.139 ns, skew 1.495 ns (run r20: 3.620 to 4.643 ns, 1.023 ns) |
+| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.404 to 3.835 ns, skew 0.431 ns |
+| sign-off `clocks` | pass | pass; scan_clk port skew in shift at ss 1.012 ns (run r23, with the three repeaters on the trunk17800 hop: 1.2136 ns; run r20: 0.751 ns) |
+| power on the workload, static IR drop | reported; 3% | 114.5 mW; 0.23% |
 | hand-off views read back | model within 50 ps of flat | LEF and Liberty link; model within 27 ps of flat at ss, 14 ps at tt, 5 ps at ff |
 | scan shift, four-state reset, floorplan, pin table | pass | pass |
 
@@ -60,13 +61,20 @@ antenna clean, sign-off's clocks check met), the hand-off views with their readb
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
 
-- Slew on 255 pins at ss (5 at tt): short nets of a222oi_1 cells, which have no larger size, clock tree nets, and
-  nets under the 600 um at which the planner puts a repeater, which repair_design sizes without their wire. The
-  closure rounds took the ECO round's 1,878 slew pins and 17 capacitance pins to 255 and 0.
+- Slew on 24 pins at ss, 3 at tt and 2 at ff. Two slew rounds (`flow/slew_round.tcl`) took run r20's 255 pins at
+  ss to 21: a222oi_1 cells split into a221oi_2 and and2_1, buffers after gates at their largest size, buffers
+  resized, clock repeaters along routed wires. Left: the clk_sys root hop to trunk17800, whose route the clock ECO
+  redid on met1 and met2 (1.352 ns at ss; the ECO took the hop's three repeaters out again, since they put that
+  subtree's registers over sign-off's port skew of scan_clk in shift), two root hops whose wires cross the ring
+  field with no row for a repeater, one clkbuf_16 net across a ring, and five nets that the second round's
+  changes took just over the limit.
 - Clock trees: insertion over 3.5 ns on both domains, clk_sys skew over 0.6 ns, tree slew over 0.5 ns at ss. Three
-  trees missed the limits, and the specification derives that the planned levels need 4.52 ns at the measured wire
-  figures.
+  trees missed the limits, the specification derives that the planned levels need 4.52 ns at the measured wire
+  figures, and the slew rounds' clock repeaters raised clk_sys insertion to 5.139 ns (run r20: 4.643 ns).
 - Global route overflow (104), which detailed routing clears.
+- The final layout came from `make` stage by stage on copies of one build folder (run r16's stages to the ECO
+  round from a clean checkout, then each round on a copy with its stamps); one `make signoff` from a clean checkout
+  through the slew rounds and the clock ECO has not been run.
 
 ## Release 1.0
 
@@ -77,7 +85,7 @@ database as the stage's last edit, and the hand-off views, the own checks, the s
 the pending list). The release run ends **SIGNOFF FAIL** with 28 checks passed, among them the comparison with the
 recorded figures, and antenna, slack and electrical failed, since the release bars allow no open item. Release 1.0
 is therefore a hand-off of a layout that is not signed off. Its figures are in its record and in the integration
-notes; runs/signoff.csv now holds run r16's, and no layout of the present RTL has been released.
+notes; runs/signoff.csv now holds run r25's, and no layout of the present RTL has been released.
 
 ## RTL freeze
 
@@ -108,8 +116,11 @@ judges the routed layout before the ECO round. `make closure` runs the closure s
 port skew, loads moved off detoured repeater chains, repeaters along the routed wires of the nets over a slew or
 capacitance limit, the repairs, a route of the changed nets and the antenna rounds; `make closure2` repeats the
 repeaters, repairs, route and antenna rounds on its result, and `make closure3` moves the hclk root delay ahead of
-the roots and repairs setup by sizing alone (`10_closure`, the final layout). `FINAL=` and `-D final=` take
-`9_closure`, `8_closure`, `7_eco` or `6_final` for the earlier layouts. `scripts/route_drc.tcl`
+the roots and repairs setup by sizing alone (`10_closure`). `make closure4` and `make closure5` run the slew round
+(`flow/slew_round.tcl`) twice, on `10_closure` and on its result (`11_closure`, `12_closure`), and `make closure6`
+takes the first round's clock repeaters out of the clk_sys root hop to trunk17800 again (`13_closure`, the final
+layout). `FINAL=` and `-D final=` take `12_closure`, `11_closure`, `10_closure`, `9_closure`, `8_closure`, `7_eco`
+or `6_final` for the earlier layouts. `scripts/route_drc.tcl`
 counts the router's own rule violations in a written database. The stages rerun when the content of their inputs changes (a hash
 stamp each). `STAMP_ONLY=1` stamps existing results after a change to how the hash is formed. `make place-image` and
 `make congestion-image` draw the placement and the global route's overflow. `make layout-picture` draws the final layout at README size. `make compare-slack` sets the
