@@ -60,7 +60,8 @@ others      pass: design, size, bench, structure, coverage, mutants, equiv, cros
             rebuilt
 ==========  ==========================================================================================
 
-Cell area 785,707 um2, 66,283 placed cells (run r20: 780,069 um2 and 65,887).
+Cell area 785,707 um2, 66,283 placed cells (run r20: 780,069 um2 and 65,887). The router's own check in a fresh
+session (``scripts/route_drc.tcl``) reads 68: 34 metal spacing and 34 non-sufficient metal overlap (run r20: 67).
 
 Own checks (``make own-checks THREADS=8`` on ``13_closure``): scan shift, four-state reset, controller pulses,
 floorplan, pin table and the readback of the hand-off views pass (the Liberty model within 27 ps of flat timing at

@@ -40,7 +40,7 @@ constraints and sign-off configuration are those of commit 7a84976.
 | cells | at most 74,000 | 42,823 synthesized; 66,283 placed, cell area 785,707 um2 |
 | die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.96%) |
 | global route | no overflow | 104 (run r16's global route stage) |
-| detailed route, DRC, LVS | clean | DRC and LVS pass, sign-off counts 0 router violations, and each slew round's and the clock ECO's route ended at 0; `scripts/route_drc.tcl` in a fresh session was not run on this layout (run r20's: 67) |
+| detailed route, DRC, LVS | clean | DRC and LVS pass, sign-off counts 0 router violations, and each slew round's and the clock ECO's route ended at 0; `scripts/route_drc.tcl` in a fresh session reads 68 (34 metal spacing, 34 non-sufficient metal overlap; run r20: 67) |
 | antenna | clean | pass (0 nets) |
 | setup, hold, removal, recovery in every mode, ss to ff | met | met in every mode and corner: setup +0.075 ns at ss (func and capture), hold +0.050 ns at ff, removal and recovery met |
 | electrical limits | none over | 24 slew pins at ss (worst 1.352 ns, `clk_sys_tree_trunk17800/A`), 3 at tt, 2 at ff; capacitance 0 (run r20: 255, 5 and 0) |
