@@ -13,7 +13,7 @@ CELL_GDS := $(SC_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
 # stream from the DEF, with the kit's cell and ring layouts merged in
 stream = klayout -zz -rd def_path=$(RESULTS)/$(1).def -rd gds_path=$(RESULTS)/$(1).gds -rd top_name=ctu -rd lyt=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" -rd cells_gds="$(CELL_GDS)" -rd image_path=$(RESULTS)/$(2) -r flow/gds.py
 
-.PHONY: cts grt route finish gds eco closure closure2 closure3 closure4 closure5 closure6 views layout-picture check-clock-tree check-clock-tree-negative
+.PHONY: cts grt route finish gds eco closure closure2 closure3 closure4 closure5 closure6 closure7 views layout-picture check-clock-tree check-clock-tree-negative
 
 cts: place
 	$(call stage,cts,$(RESULTS)/3_place.odb flow/cts.tcl flow/corners.tcl flow/rc.tcl $(SDC_INPUTS) $(SC_LIB_FAST),$(RESULTS)/4_cts.odb,$(OPENROAD) flow/cts.tcl)
@@ -99,12 +99,20 @@ closure6: closure5
 	$(call stage,closure6,$(RESULTS)/12_closure.odb flow/closure6.tcl flow/eco_steps.tcl flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/13_closure.odb,$(OPENROAD) flow/closure6.tcl)
 	$(call stage,closure6_gds,$(RESULTS)/13_closure.def flow/gds.py $(SRAM_LEF),$(RESULTS)/13_closure.gds,$(call stream,13_closure,closure6.png))
 
+# seventh closure round on the clock ECO's database (flow/closure7.tcl): clk_sys root buffers moved halfway to
+# their loads, their nets and long buffer nets routed on met3 and met4, a222oi_1 splits
+CLOSURE7_PARASITICS := $(RESULTS)/closure7_parasitics
+closure7: closure6
+	$(call round_parasitics,closure7,13_closure,$(CLOSURE7_PARASITICS))
+	$(call stage,closure7,$(RESULTS)/13_closure.odb $(CLOSURE7_PARASITICS)/ctu_ss_100C_1v60.spef $(CLOSURE7_PARASITICS)/ctu_ff_n40C_1v95.spef flow/closure7.tcl flow/eco_steps.tcl flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/14_closure.odb,ROUND_SPEF_SLOW=$(CLOSURE7_PARASITICS)/ctu_ss_100C_1v60.spef ROUND_SPEF_FAST=$(CLOSURE7_PARASITICS)/ctu_ff_n40C_1v95.spef $(OPENROAD) flow/closure7.tcl)
+	$(call stage,closure7_gds,$(RESULTS)/14_closure.def flow/gds.py $(SRAM_LEF),$(RESULTS)/14_closure.gds,$(call stream,14_closure,closure7.png))
+
 # hand-off views of the final database, one session for each corner
-# The final database is the second slew round's (12_closure); FINAL=11_closure, 10_closure, 9_closure and
-# 8_closure take the earlier rounds', FINAL=7_eco the ECO stage's and FINAL=6_final the routed database before
-# the ECO round.
-FINAL ?= 13_closure
-final_stage = $(if $(filter 13_closure,$(FINAL)),closure6,$(if $(filter 12_closure,$(FINAL)),closure5,$(if $(filter 11_closure,$(FINAL)),closure4,$(if $(filter 10_closure,$(FINAL)),closure3,$(if $(filter 9_closure,$(FINAL)),closure2,$(if $(filter 8_closure,$(FINAL)),closure,$(if $(filter 7_eco,$(FINAL)),eco,gds)))))))
+# The final database is the seventh closure round's (14_closure); FINAL=13_closure takes the clock ECO's,
+# FINAL=12_closure and 11_closure the slew rounds', FINAL=10_closure, 9_closure and 8_closure the closure
+# rounds', FINAL=7_eco the ECO stage's and FINAL=6_final the routed database before the ECO round.
+FINAL ?= 14_closure
+final_stage = $(if $(filter 14_closure,$(FINAL)),closure7,$(if $(filter 13_closure,$(FINAL)),closure6,$(if $(filter 12_closure,$(FINAL)),closure5,$(if $(filter 11_closure,$(FINAL)),closure4,$(if $(filter 10_closure,$(FINAL)),closure3,$(if $(filter 9_closure,$(FINAL)),closure2,$(if $(filter 8_closure,$(FINAL)),closure,$(if $(filter 7_eco,$(FINAL)),eco,gds))))))))
 views: $(final_stage)
 	$(call stage,views,$(RESULTS)/$(FINAL).odb flow/views.tcl $(wildcard constraints/*.sdc) $(RESULTS)/pin_order.txt,$(HANDOFF)/ctu.lef,VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)
 	$(call stage,views_ss,$(RESULTS)/$(FINAL).odb flow/views.tcl constraints/ctu_func.sdc,$(HANDOFF)/ctu_ss_100C_1v60.lib,VIEW_CORNER=ss_100C_1v60 VIEW_DB=$(RESULTS)/$(FINAL).odb VIEW_DIR=$(HANDOFF) $(OPENROAD) flow/views.tcl)

@@ -2,11 +2,11 @@ include = ["signoff/ctu.limits.toml", "signoff/ctu.power.toml"]
 design = "design.json"
 patience = 4
 
-# the final layout is the clock ECO's on the two slew rounds; -D final=12_closure and 11_closure judge the slew
-# rounds', -D final=10_closure, 9_closure and 8_closure the closure rounds', -D final=7_eco the ECO stage's and
-# -D final=6_final the routed layout before the ECO round
+# the final layout is the seventh closure round's; -D final=13_closure judges the clock ECO's, -D final=12_closure
+# and 11_closure the slew rounds', -D final=10_closure, 9_closure and 8_closure the closure rounds',
+# -D final=7_eco the ECO stage's and -D final=6_final the routed layout before the ECO round
 [vars]
-final = "13_closure"
+final = "14_closure"
 
 [files]
 synth = "build/ctu/1_synth.v"
