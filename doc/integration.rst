@@ -3,8 +3,8 @@ Matadi-CTU integration notes
 ============================
 
 The figures of these notes are those of release 1.0, the final layout of run r14 (RTL 09298e1). The layout of the
-present RTL (fe960be, run r25) is not signed off; its sign-off and own-check figures are in the README and the
-records of runs r23 to r25, and these notes take them over once a layout of that RTL is released.
+present RTL (fe960be, final layout of run r27) has not been released; its sign-off and own-check figures are in the
+README and the records of runs r23 to r27, and these notes take them over once a layout of that RTL is released.
 
 Clocks
 ======
@@ -296,11 +296,11 @@ A full load or unload takes 528 scan_clk periods, 21.1 us at 25 MHz.
 Hand-off views
 ==============
 
-``make views`` writes the hand-off views of the final layout (``FINAL``, by default the clock ECO's ``13_closure``)
-into ``build/ctu/handoff``. One OpenROAD session writes the abstract, the netlists and the constraints, and one
-session for each corner writes its parasitics and timing model. Every view begins with a comment line that says it
+``make views`` writes the hand-off views of the final layout (``FINAL``, by default the seventh closure round's
+``14_closure``) into ``build/ctu/handoff``. One OpenROAD session writes the abstract, the netlists and the
+constraints, and one session for each corner writes its parasitics and timing model. Every view begins with a comment line that says it
 is generated and from which database. The GDS, which has no comment record, is the final stage's,
-``build/ctu/13_closure.gds`` by default.
+``build/ctu/14_closure.gds`` by default.
 
 .. list-table::
    :header-rows: 1

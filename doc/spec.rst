@@ -960,8 +960,12 @@ their routed wires where a row lies beside the wire, one per 700 um, and none wh
 (``clk_sys_tree_root_net17802`` and ``..._17804`` stay over the limit). Each such repeater costs about 0.3 ns more
 than the wire delay it takes away, so the repeaters also move the insertion of their subtrees: three of them on the
 hop to trunk17800, which runs round the ring field by the north edge, put its registers 1.21 ns after scan_clk's
-mean arrival in shift (run r23). The clock ECO after the rounds takes the first of those three out again (run
-r24), and that hop keeps about 1,400 um of wire on ``clk_sys_tree_root17801``.
+mean arrival in shift (run r23). The clock ECO after the rounds takes all three out again (run r25), so that
+``clk_sys_tree_root17801`` drives that hop alone. The seventh closure round then moves the three root buffers of
+the east hops (``clk_sys_tree_root17801``, ``..._17803``, ``..._17805``) along the middle write channel from
+x = 1,284 to 1,321 um to x = 1,793 to 1,899 um, halfway between the repeaters that drive them and their trunks, so
+that the wire is shared between two ``clkbuf_16`` and no stage is added, and routes those six nets on met3 and met4
+(each 1.1 to 1.3 mm). The worst slew on the tree is then 0.482 ns at ss (run r26).
 
 .. list-table:: Clock pins and roots
    :header-rows: 1

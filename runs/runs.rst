@@ -254,13 +254,34 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
    * - r25 clock ECO, three repeaters
      - fe960be
      - ``make closure6`` of 7a84976 (all three repeaters out) on r23's database, own checks and sign-off with
-       ``--record`` (record of runs r24 and r25); the final layout
+       ``--record`` (record of runs r24 and r25); the seventh closure round continues from its database
      - sign-off: +0.075 at ss in func and capture; tt and ff met
      - sign-off: 0
      - sign-off: met in every mode and corner (+0.050)
      - as r16
      - 0 router violations after its route; DRC, LVS and antenna pass; 24 slew pins at ss, 3 at tt, 2 at ff
      - 785,707
+   * - r26 seventh closure round, trial
+     - fe960be
+     - ``make closure7`` on r25's database (clk_sys root buffers halfway to their trunks, their nets and two
+       buffer nets on met3 and met4, seven a222oi_1 split), a timing round after it (not kept), sign-off into a
+       folder of its own and own checks (record of runs r26 and r27)
+     - sign-off: +0.075 at ss in func and capture
+     - sign-off: 0
+     - sign-off: met in every mode and corner (+0.049)
+     - as r16
+     - 0 router violations after its route; DRC, LVS and antenna pass; 0 slew pins at ss, tt and ff
+     - 785,774
+   * - r27 seventh closure round
+     - fe960be
+     - ``make closure7`` of d809548 on r25's database (the same ``14_closure`` as r26, byte for byte), own checks
+       and sign-off with ``--record`` (record of runs r26 and r27); the final layout
+     - sign-off: +0.075 at ss in func and capture
+     - sign-off: 0
+     - sign-off: met in every mode and corner (+0.049)
+     - as r16
+     - 0 router violations; sign-off **SIGNOFF PASS**, 30 checks passed; 0 slew pins at every corner
+     - 785,774
 
 Three reports read run r10's final layout and sign-off folder without changing them: the hand-off views read back
 through LEF and Liberty (r10_views_readback.rst), the growth of cell area by class (r10_area_account.rst), and the

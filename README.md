@@ -7,7 +7,7 @@ macros), histograms them in 80 bins of one eighth cycle, finds the leading time 
 trigger word east 18 cycles after its time slice. On a trigger accept it reads the matching hits back out of the
 rings on the 62.5 MHz link clock. An AHB-Lite slave on the north edge holds the configuration.
 
-![final layout of run r25: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r25_layout.png)
+![final layout of runs r26 and r27: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r26_layout.png)
 
 The [specification](doc/spec.rst) gives the design with its floorplan and clocking, the
 [interface specification](doc/interface.rst) every port and register, the [integration notes](doc/integration.rst)
@@ -16,19 +16,20 @@ each finding with the test or run that covers it. The [runs](runs/runs.rst) tabl
 
 ## Status
 
-The block is **not signed off**. RTL, testbench and flow are at full size, and every stage from synthesis through
-GDS, the ECO round, three closure rounds, two slew rounds, a clock ECO, the hand-off views and sign-off is scripted
-and reproducible from a clean checkout. The final layout is that of run r25 ([record](runs/r24_r25_clock_eco.rst)):
-the RTL of commit fe960be, run r16's layout up to the ECO round ([record](runs/r16_time_counter.rst)), the three
+The final layout is **signed off**: `signoff run signoff/ctu.toml --record` on it ends **SIGNOFF PASS** with 30
+checks passed (run r27, [record](runs/r26_r27_closure7.rst)), among them slack in every mode and corner, electrical,
+clocks, DRC, LVS, antenna, equivalence, gate-level simulation, crossings, placement, routing, power and IR drop.
+Two own targets stay open (clock insertion and skew, and global-route overflow; below). RTL, testbench and flow
+are at full size, and every stage from synthesis through GDS, the ECO round, three closure rounds, two slew
+rounds, a clock ECO, a seventh closure round, the hand-off views and sign-off is scripted. The final layout is the
+RTL of commit fe960be, run r16's layout up to the ECO round ([record](runs/r16_time_counter.rst)), the three
 closure rounds of runs r18 and r20 ([r18](runs/r18_closure_rounds.rst), [r20](runs/r20_sizing_round.rst)), the two
-slew rounds of run r23 ([record](runs/r23_slew_rounds.rst)) and the clock ECO of run r25, with its own checks and
-`signoff run signoff/ctu.toml --record`. The sign-off run ends **SIGNOFF OPEN**: 29 checks passed, among them slack in
-every mode and corner, DRC, LVS, antenna, clocks, equivalence, gate-level simulation, crossings, placement, routing,
-power and IR drop, and electrical (slew) is open with a pending row. runs/signoff.csv holds its figures. The
-figures below come from that run and from the own checks of the same layout, made in a checkout whose flow,
-constraints and sign-off configuration are those of commit 7a84976.
+slew rounds of run r23 ([record](runs/r23_slew_rounds.rst)), the clock ECO of run r25
+([record](runs/r24_r25_clock_eco.rst)) and the seventh closure round of run r27 (`14_closure`). runs/signoff.csv
+holds run r27's figures. The figures below come from that run and from the own checks of the same layout, made in
+a clean checkout of commit d809548 on a copy of the previous build folder.
 
-| target | limit | measured, run r25 |
+| target | limit | measured, run r27 |
 |---|---|---|
 | throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 |
 | trigger latency, min and max | at most 19, constant | 18 and 18 (per bench run: run r14's [table](runs/r14_release.rst)) |
@@ -37,18 +38,18 @@ constraints and sign-off configuration are those of commit 7a84976.
 | mutants, control logic | 14 of 20 | 19 of 20 (the survivor cannot be told apart at the ports, review row M2) |
 | coverage, lines and branches | 90% | 99.7% and 99.7% |
 | clock controller pulses, every mode transition | two full pulses, none under 45% | 50% narrowest, 2 pulses per request, on the RTL, the controller netlist and the final netlist |
-| cells | at most 74,000 | 42,823 synthesized; 66,283 placed, cell area 785,707 um2 |
+| cells | at most 74,000 | 42,823 synthesized; 66,285 placed, cell area 785,774 um2 |
 | die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.96%) |
 | global route | no overflow | 104 (run r16's global route stage) |
-| detailed route, DRC, LVS | clean | DRC and LVS pass, sign-off counts 0 router violations, and each slew round's and the clock ECO's route ended at 0; `scripts/route_drc.tcl` in a fresh session reads 68 (34 metal spacing, 34 non-sufficient metal overlap; run r20: 67) |
+| detailed route, DRC, LVS | clean | DRC and LVS pass, sign-off counts 0 router violations, and each later round's route ended at 0; `scripts/route_drc.tcl` in a fresh session reads 68 (34 metal spacing, 34 non-sufficient metal overlap; run r25: 68) |
 | antenna | clean | pass (0 nets) |
-| setup, hold, removal, recovery in every mode, ss to ff | met | met in every mode and corner: setup +0.075 ns at ss (func and capture), hold +0.050 ns at ff, removal and recovery met |
-| electrical limits | none over | 24 slew pins at ss (worst 1.352 ns, `clk_sys_tree_trunk17800/A`), 3 at tt, 2 at ff; capacitance 0 (run r20: 255, 5 and 0) |
-| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.645 to 5.139 ns, skew 1.495 ns (run r20: 3.620 to 4.643 ns, 1.023 ns) |
-| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.404 to 3.835 ns, skew 0.431 ns |
-| sign-off `clocks` | pass | pass; scan_clk port skew in shift at ss 1.012 ns (run r23, with the three repeaters on the trunk17800 hop: 1.2136 ns; run r20: 0.751 ns) |
+| setup, hold, removal, recovery in every mode, ss to ff | met | met in every mode and corner: setup +0.075 ns at ss (func and capture), hold +0.049 ns at ff, removal and recovery met |
+| electrical limits | none over | 0 slew pins at ss, tt and ff; capacitance 0 (run r25: 24, 3 and 2 slew pins; run r20: 255, 5 and 0) |
+| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.645 to 5.099 ns, skew 1.454 ns (run r25: 5.139 ns, 1.495 ns; run r20: 3.620 to 4.643 ns, 1.023 ns); clock tree slew at most 0.482 ns |
+| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.404 to 3.834 ns, skew 0.430 ns |
+| sign-off `clocks` | pass | pass; scan_clk port skew in shift at ss 0.784 ns (run r25: 1.012 ns; run r23: 1.2136 ns) |
 | power on the workload, static IR drop | reported; 3% | 114.5 mW; 0.23% |
-| hand-off views read back | model within 50 ps of flat | LEF and Liberty link; model within 27 ps of flat at ss, 14 ps at tt, 5 ps at ff |
+| hand-off views read back | model within 50 ps of flat | LEF and Liberty link; model within 27 ps of flat at ss, 14 ps at tt, 5 ps at ff (run r26's views, the same database) |
 | scan shift, four-state reset, floorplan, pin table | pass | pass |
 
 Closed: specification and review table, reference model, full-size RTL with the controller fix of row D13 and the
@@ -56,25 +57,19 @@ time counter of fe960be, self-checking testbench with twelve runs, mutants, cove
 every mode transition, constraints for func, shift and capture under the locked limits, the fixed outline, the
 floorplan with the read-data registers beside the rings, the clock tree plan with its derived budgets, the ECO round
 with its antenna rounds, the closure rounds (setup, hold, recovery and removal met in every mode and corner,
-antenna clean, sign-off's clocks check met), the hand-off views with their readback check, the committed pin table
+antenna clean, sign-off's clocks check met), electrical limits (the seventh closure round), the hand-off views with their readback check, the committed pin table
 (checked in CI), the area account, the latency tables and release 1.0.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending):
 
-- Slew on 24 pins at ss, 3 at tt and 2 at ff. Two slew rounds (`flow/slew_round.tcl`) took run r20's 255 pins at
-  ss to 21: a222oi_1 cells split into a221oi_2 and and2_1, buffers after gates at their largest size, buffers
-  resized, clock repeaters along routed wires. Left: the clk_sys root hop to trunk17800, whose route the clock ECO
-  redid on met1 and met2 (1.352 ns at ss; the ECO took the hop's three repeaters out again, since they put that
-  subtree's registers over sign-off's port skew of scan_clk in shift), two root hops whose wires cross the ring
-  field with no row for a repeater, one clkbuf_16 net across a ring, and five nets that the second round's
-  changes took just over the limit.
-- Clock trees: insertion over 3.5 ns on both domains, clk_sys skew over 0.6 ns, tree slew over 0.5 ns at ss. Three
-  trees missed the limits, the specification derives that the planned levels need 4.52 ns at the measured wire
-  figures, and the slew rounds' clock repeaters raised clk_sys insertion to 5.139 ns (run r20: 4.643 ns).
+- Clock trees (own check): insertion over 3.5 ns on both domains (clk_sys 5.099 ns, clk_ro 3.834 ns at ss) and
+  clk_sys skew over 0.6 ns (1.454 ns at ss). Three trees missed the limits, the specification derives that the
+  planned levels need 4.52 ns at the measured wire figures, and the slew rounds' clock repeaters raised clk_sys
+  insertion (run r20: 4.643 ns). Tree slew now passes.
 - Global route overflow (104), which detailed routing clears.
 - The final layout came from `make` stage by stage on copies of one build folder (run r16's stages to the ECO
   round from a clean checkout, then each round on a copy with its stamps); one `make signoff` from a clean checkout
-  through the slew rounds and the clock ECO has not been run.
+  through all the rounds (about eight hours) has not been run.
 
 ## Release 1.0
 
@@ -85,7 +80,7 @@ database as the stage's last edit, and the hand-off views, the own checks, the s
 the pending list). The release run ends **SIGNOFF FAIL** with 28 checks passed, among them the comparison with the
 recorded figures, and antenna, slack and electrical failed, since the release bars allow no open item. Release 1.0
 is therefore a hand-off of a layout that is not signed off. Its figures are in its record and in the integration
-notes; runs/signoff.csv now holds run r25's, and no layout of the present RTL has been released.
+notes; runs/signoff.csv now holds run r27's, and no layout of the present RTL has been released.
 
 ## RTL freeze
 
@@ -118,8 +113,10 @@ capacitance limit, the repairs, a route of the changed nets and the antenna roun
 repeaters, repairs, route and antenna rounds on its result, and `make closure3` moves the hclk root delay ahead of
 the roots and repairs setup by sizing alone (`10_closure`). `make closure4` and `make closure5` run the slew round
 (`flow/slew_round.tcl`) twice, on `10_closure` and on its result (`11_closure`, `12_closure`), and `make closure6`
-takes the first round's clock repeaters out of the clk_sys root hop to trunk17800 again (`13_closure`, the final
-layout). `FINAL=` and `-D final=` take `12_closure`, `11_closure`, `10_closure`, `9_closure`, `8_closure`, `7_eco`
+takes the first round's clock repeaters out of the clk_sys root hop to trunk17800 again (`13_closure`), and `make
+closure7` moves the clk_sys root buffers of the east hops halfway to their trunks, routes their nets and long
+buffer nets on met3 and met4 and splits the last a222oi_1 over the slew limit (`14_closure`, the final layout).
+`FINAL=` and `-D final=` take `13_closure`, `12_closure`, `11_closure`, `10_closure`, `9_closure`, `8_closure`, `7_eco`
 or `6_final` for the earlier layouts. `scripts/route_drc.tcl`
 counts the router's own rule violations in a written database. The stages rerun when the content of their inputs changes (a hash
 stamp each). `STAMP_ONLY=1` stamps existing results after a change to how the hash is formed. `make place-image` and
