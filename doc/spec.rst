@@ -774,8 +774,10 @@ The four macros stack to 1,666.2 um, which leaves 460.9 um of the core height fo
 read-data registers beside the rings, the read channels carry those registers' outputs east and the middle write
 channel carries the write data of four rings and the trigger word from the west. The height is shared in the ratio
 of the heights at which each channel was seen to route without overflow in the global routes of run r11 (table
-below). Each macro's top edge is then raised to 0.8 um above a multiple of 6.9 um, which moves a channel by less
-than 7 um. A vertical channel of 60 um separates the macro columns, the spacing that SRAMs in
+below). Each macro's top edge is then raised to a multiple of 6.9 um, the global route's tile, which moves a
+channel by less than 7 um. With the edges 0.8 um above a multiple, as up to run r31, the first tile row of each
+channel held a sliver of the macro below it and had almost no vertical capacity, and 52 of that run's 97 global
+route overflow stood in those rows. A vertical channel of 60 um separates the macro columns, the spacing that SRAMs in
 sky130 need to route. The west
 macros' ``csb1`` and ``addr1[6:2]`` and the east macros' port 0 control pins face each other across it. The two
 macro columns and this channel take 1,426 um of the width.

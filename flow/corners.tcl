@@ -18,6 +18,14 @@ proc open_database {db tree_built} {
   # Clock wires from the tree on are timed as the root nets of run r27 were routed and extracted, on met3
   # and met4 with their vias. The short leaf nets, on met1 and met2, take the same figures.
   set_wire_rc -clock -resistance 3.54e-04 -capacitance 2.01e-04
+  # Global-route estimates take the layer figures of the clock nets as routed and extracted at max RC in
+  # run r27 (scripts/wire_figures.py), about twice the resistance and 1.3 to 1.5 times the capacitance of
+  # the rules' plain table. The tree stage balances on them. The signal wire figure above was taken from
+  # met2 before, so placement and repair estimates keep theirs.
+  set_layer_rc -layer met1 -resistance 1.680e-03 -capacitance 1.75e-04
+  set_layer_rc -layer met2 -resistance 1.663e-03 -capacitance 1.65e-04
+  set_layer_rc -layer met3 -resistance 2.325e-04 -capacitance 2.09e-04
+  set_layer_rc -layer met4 -resistance 2.325e-04 -capacitance 1.75e-04
   if {$tree_built} {
     set ::clock_tree_built 1
   }

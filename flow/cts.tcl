@@ -188,7 +188,6 @@ proc balance {groups name} {
   foreach group $groups {
     lappend branches [lmap child $group {list $child [sinks_below $child]}]
   }
-  estimate_parasitics -placement
   set targets [lmap group $branches {tcl::mathfunc::max {*}[lmap branch $group {latest [lindex $branch 1]}]}]
   for {set round 0} {$round < 3} {incr round} {
     set padded 0
@@ -215,8 +214,30 @@ proc balance {groups name} {
     set branches $next
     puts "$name balance round $round: $padded delay cells"
     if {!$padded} break
-    estimate_parasitics -placement
+    route_tree_again
   }
+}
+
+# The balance times the tree on a global route of the whole block, since the clock nets that detour round
+# congested channels were up to 0.5 ns later routed than on the placement estimate (run r31). The pads'
+# nets are routed incrementally after each round.
+proc route_tree {} {
+  set ::tree_congestion $::results/reports/cts_congestion.rpt
+  grt::set_congestion_report_file $::tree_congestion
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3 0.10
+  set_global_routing_layer_adjustment met4 0.10
+  global_route -congestion_iterations 20 -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental -allow_congestion
+}
+
+proc route_tree_again {} {
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  estimate_parasitics -global_routing
+  global_route -start_incremental -allow_congestion
 }
 
 # Sinks in columns no wider than width, cut where the next sink in x order would widen the column past it.
@@ -237,15 +258,14 @@ proc columns {items width} {
 # domain tree
 # Leaves of at most 20 sinks within 160 um (width plus height), with their buffer inside the cluster, keep
 # the clock pin slew near 0.1 ns at the typical corner. Every macro clock pin has a leaf of its own beside
-# it. The leaves are taken in columns of 150 um, and each half column north or south of the row through the
-# middle of the leaves in ribs of at most 8 leaves. Every rib driver stands on that row at its column, so
-# that a rib runs straight away from it and no sink pays for its distance twice. Rib drivers are gathered
-# along the row into
-# regions of at most 8 within 400 um. The hub of a region stands on the line from the mux to the region's
-# nearest rib, so far short of it that the hop and the region take at most 1,100 um of wire together. The
-# last hop of the repeated wire then also carries the ribs, which saves the far regions one level. Every hub gets a repeated wire from a start buffer beside
-# the mux. The window-sum gates, whose own levels take about
-# 0.8 ns longer than a leaf, get hubs of their own in groups of 8 within 1,400 um.
+# it. The leaves of each group are taken in columns of 150 um, and each half column north or south of the
+# group's row in ribs of at most 8 leaves. Every rib driver stands on that row at its column, so that a rib
+# runs straight away from it and no sink pays for its distance twice. Rib drivers are gathered along each
+# row into regions of at most 8 within 400 um. The hub of a region stands on the line from the mux to the
+# region's nearest rib, so far short of it that the hop and the region take at most 1,100 um of wire
+# together. The last hop of the repeated wire then also carries the ribs, which saves the far regions one
+# level. Every hub gets a repeated wire from a start buffer beside the mux. The window-sum gates, whose own
+# levels take about 0.8 ns longer than a leaf, get hubs of their own in groups of 8 within 1,400 um.
 proc domain_tree {mux name} {
   global db dbu rib_count column_width region_count region_width hub_wire
   set mux_inst [sta::sta_to_db_inst [get_cells $mux]]
@@ -286,47 +306,56 @@ proc domain_tree {mux name} {
     set leaves [concat $leaves [drive_clusters $root [list $item] 0 1 ${name}_macro_leaf]]
   }
 
-  # ribs, from the row through the middle of the domain's leaves
-  set leaf_ys [lmap item $leaves {lindex $item 2}]
-  set row_y [expr {([tcl::mathfunc::min {*}$leaf_ys] + [tcl::mathfunc::max {*}$leaf_ys]) / 2}]
+  # ribs, from one row for each group of leaves
+  set groups [dict create]
+  foreach item $leaves {
+    dict lappend groups [leaf_group [lindex $item 1] [lindex $item 2]] $item
+  }
   set ribs {}
-  foreach column [columns $leaves [expr {$column_width * $dbu}]] {
-    set xs [lsort -real [lmap item $column {lindex $item 1}]]
-    set x [lindex $xs [expr {[llength $xs] / 2}]]
-    foreach side {north south} {
-      set half {}
-      foreach item $column {
-        set y [lindex $item 2]
-        if {($side eq "north") == ($y >= $row_y)} {
-          lappend half [list {*}$item [expr {abs($y - $row_y)}]]
+  set group_ribs [dict create]
+  dict for {group items} $groups {
+    set row_y [group_row $group $items]
+    foreach column [columns $items [expr {$column_width * $dbu}]] {
+      set xs [lsort -real [lmap item $column {lindex $item 1}]]
+      set x [lindex $xs [expr {[llength $xs] / 2}]]
+      foreach side {north south} {
+        set half {}
+        foreach item $column {
+          set y [lindex $item 2]
+          if {($side eq "north") == ($y >= $row_y)} {
+            lappend half [list {*}$item [expr {abs($y - $row_y)}]]
+          }
         }
-      }
-      set half [lsort -real -index 3 $half]
-      for {set first 0} {$first < [llength $half]} {incr first $rib_count} {
-        set rib [lrange $half $first [expr {$first + $rib_count - 1}]]
-        set point [outside_macros [list $x $row_y]]
-        insert_buffer -net [get_nets [$root getName]] -load_pins [sta_pins [lmap item $rib {lindex $item 0}]] \
-          -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [microns $point] -buffer_name ${name}_rib \
-          -net_name ${name}_rib_net
-        set reach [tcl::mathfunc::max {*}[lmap item $rib {distance $mux_point [lrange $item 1 2]}]]
-        lappend ribs [list [[driver [[lindex $rib 0 0] getNet]] findITerm A] {*}$point $reach]
+        set half [lsort -real -index 3 $half]
+        for {set first 0} {$first < [llength $half]} {incr first $rib_count} {
+          set rib [lrange $half $first [expr {$first + $rib_count - 1}]]
+          set point [outside_macros [list $x $row_y]]
+          insert_buffer -net [get_nets [$root getName]] -load_pins [sta_pins [lmap item $rib {lindex $item 0}]] \
+            -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [microns $point] -buffer_name ${name}_rib \
+            -net_name ${name}_rib_net
+          set reach [tcl::mathfunc::max {*}[lmap item $rib {distance $mux_point [lrange $item 1 2]}]]
+          dict lappend group_ribs $group [list [[driver [[lindex $rib 0 0] getNet]] findITerm A] {*}$point $reach]
+          lappend ribs [list [[driver [[lindex $rib 0 0] getNet]] findITerm A] {*}$point $reach]
+        }
       }
     }
   }
 
-  # regions along the row, each with its hub at the end nearest the mux
-  set by_distance [lsort -integer -index 4 [lmap item $ribs {list {*}$item [distance $mux_point [lrange $item 1 2]]}]]
+  # regions along each row, each with its hub at the end nearest the mux
   set regions {}
-  set region {}
-  foreach item $by_distance {
-    if {[llength $region] && ([llength $region] >= $region_count || \
-        [lindex $item 4] - [lindex $region 0 4] > $region_width * $dbu)} {
-      lappend regions $region
-      set region {}
+  dict for {group items} $group_ribs {
+    set by_distance [lsort -integer -index 4 [lmap item $items {list {*}$item [distance $mux_point [lrange $item 1 2]]}]]
+    set region {}
+    foreach item $by_distance {
+      if {[llength $region] && ([llength $region] >= $region_count || \
+          [lindex $item 4] - [lindex $region 0 4] > $region_width * $dbu)} {
+        lappend regions $region
+        set region {}
+      }
+      lappend region $item
     }
-    lappend region $item
+    if {[llength $region]} { lappend regions $region }
   }
-  if {[llength $region]} { lappend regions $region }
   set hubs {}
   foreach region $regions {
     set entry [lrange [lindex $region 0] 1 2]
@@ -359,15 +388,20 @@ proc domain_tree {mux name} {
     drive_clusters $root [lrange $tops 2 end] 0 100 ${name}_root
     set tops [lrange $tops 0 1]
   }
-  puts [format "%s: %d registers, %d macro pins, %d gates, %d leaves, %d ribs, %d regions, %d gate hubs" $name \
-    [llength $registers] [llength $macro_pins] [llength $gates] [llength $leaves] [llength $ribs] \
-    [llength $regions] [llength $gate_hubs]]
+  puts [format "%s: %d registers, %d macro pins, %d gates, %d leaves, %d ribs in %d rows, %d regions, %d gate hubs" \
+    $name [llength $registers] [llength $macro_pins] [llength $gates] [llength $leaves] [llength $ribs] \
+    [dict size $groups] [llength $regions] [llength $gate_hubs]]
 
-  # The tree is legalized before the balance, which then times it at the positions it keeps. The leaves of
-  # each rib, the ribs of each hub and then the starts are balanced, each level on the timing that the one
-  # below left, so that a padded start carries a subtree that is already even.
-  detailed_placement
-  foreach level [list $ribs [concat $hubs $gate_hubs]] {
+  list $ribs [concat $hubs $gate_hubs] $starts [lmap item [concat $leaves $gated_leaves] {lindex $item 0}]
+}
+
+# The leaves of each rib, the ribs of each hub and then the starts are balanced, each level on the timing that
+# the one below left, so that a padded start carries a subtree that is already even. Each level leaves its
+# children up to 0.17 ns early, and three such windows can add up, so every leaf is padded once more against
+# the latest sink of the domain.
+proc balance_tree {levels name} {
+  lassign $levels ribs hubs starts leaves
+  foreach level [list $ribs $hubs] {
     set groups {}
     foreach item $level {
       lappend groups [clock_inputs [output_net [[lindex $item 0] getInst]]]
@@ -375,10 +409,42 @@ proc domain_tree {mux name} {
     balance $groups $name
   }
   balance [list $starts] $name
+  balance [list $leaves] $name
+}
 
-  # Each level leaves its children up to 0.17 ns early, and three such windows can add up, so every leaf
-  # is padded once more against the latest sink of the domain.
-  balance [list [lmap item [concat $leaves $gated_leaves] {lindex $item 0}]] $name
+# Leaves west and east of the macro field share a row through the middle of their own leaves. Leaves inside
+# the field take the row along their channel or edge strip, because a rib from a row in another channel
+# crossed a macro row and was routed round it (run r31: 4,015 um for a rib of 530 um).
+set field_x0 [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
+set field_x1 [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
+set macro_rows [lsort -unique -integer -index 0 [lmap box $macro_boxes {list [lindex $box 1] [lindex $box 3]}]]
+set corridors {}
+set bottom [$core yMin]
+foreach row $macro_rows {
+  lappend corridors [list $bottom [lindex $row 0]]
+  set bottom [lindex $row 1]
+}
+lappend corridors [list $bottom [$core yMax]]
+
+proc leaf_group {x y} {
+  global field_x0 field_x1 corridors
+  if {$x < $field_x0} { return west }
+  if {$x > $field_x1} { return east }
+  set best {}
+  foreach corridor $corridors {
+    lassign $corridor y0 y1
+    set miss [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $corridor] }
+  }
+  return [lindex $best 1]
+}
+
+proc group_row {group items} {
+  if {$group in {west east}} {
+    set ys [lmap item $items {lindex $item 2}]
+    return [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  }
+  expr {([lindex $group 0] + [lindex $group 1]) / 2}
 }
 
 set rib_count 8
@@ -472,11 +538,50 @@ foreach {port controller} {clk_sys u_clkctl_sys clk_ro u_clkctl_ro} {
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-domain_tree u_clocks/u_clkctl_sys/u_mux/u_cell clk_sys_tree
-domain_tree u_clocks/u_clkctl_ro/u_mux/u_cell clk_ro_tree
-domain_tree u_clocks/u_hclk_mux/u_cell hclk_tree
+set trees {}
+foreach {mux name} {u_clocks/u_clkctl_sys/u_mux/u_cell clk_sys_tree u_clocks/u_clkctl_ro/u_mux/u_cell clk_ro_tree
+    u_clocks/u_hclk_mux/u_cell hclk_tree} {
+  lappend trees $name [domain_tree $mux $name]
+}
+
+# balance on the global route of the legalized trees
+detailed_placement
+route_tree
+foreach {name levels} $trees {
+  balance_tree $levels $name
+}
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
+
+# scan clock into the hclk tree
+# In shift mode scan_clk drives all three trees, and sign-off holds its port skew to 1.2 ns. The hclk tree is
+# about 1 ns shorter than clk_sys's, so its mux's scan clock input, which only the test modes use, is padded
+# until the latest hclk sink is level with the latest clk_sys sink. The clk_ro tree is left as it is, since
+# it has the insertion limit of clk_sys.
+proc scan_input {mux} {
+  foreach iterm [[sta::sta_to_db_inst [get_cells $mux]] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "S"} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set source [driver $net]
+      if {$source eq "NULL" || [$source findITerm A] eq "NULL"} {
+        set net NULL
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    if {$net ne "NULL" && [lsearch [lmap bterm [$net getBTerms] {$bterm getName}] scan_clk] >= 0} {
+      return $iterm
+    }
+  }
+  error "no scan clock input found on $mux"
+}
+set shift_pins [list [get_ports test_mode] [get_ports scan_en] \
+  [get_pins {u_clocks/u_clkctl_sys/u_scan_ready/Q u_clocks/u_clkctl_ro/u_scan_ready/Q}]]
+foreach pins $shift_pins { set_case_analysis 1 $pins }
+balance [list [list [scan_input u_clocks/u_clkctl_sys/u_mux/u_cell] [scan_input u_clocks/u_hclk_mux/u_cell]]] \
+  hclk_tree_scan
+foreach pins $shift_pins { unset_case_analysis $pins }
 detailed_placement
 foreach inst $controller_cells {
   $inst setPlacementStatus FIRM
@@ -489,15 +594,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
-# timing repair at both corners
-# The hold margin covers the difference between the placement estimate at max RC and the extracted min
-# RC that the fast corner is signed off with.
+# setup repair at both corners
+# Hold waits for the global route stage, which repairs it once on routed estimates.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.10 -allow_setup_violations
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_iterations 5
 
 # no spacing rule on the clock nets
 # With a wider spacing on the nets between tree buffers (513 nets in run r07, 150 start, hub, root and rib
@@ -508,9 +612,9 @@ check_placement -verbose
 global_connect
 write_db $results/4_cts.odb
 
-# placement estimate for the own clock check at the tree stage
+# global-route estimate for the own clock check at the tree stage
 file mkdir $results/clock_estimate
-estimate_parasitics -placement -spef_file $results/clock_estimate/cts.spef
+estimate_parasitics -global_routing -spef_file $results/clock_estimate/cts.spef
 
 # insertion delay and skew at the slow corner in functional mode, by kind of sink
 set field_left {}
@@ -522,7 +626,6 @@ foreach box $macro_boxes {
 set boundary [expr {([tcl::mathfunc::min {*}$field_right] + [tcl::mathfunc::max {*}$field_left]) / 2}]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
 set report [open $results/reports/cts_clocks.txt w]
 puts $report "clock     sinks          sinks  insertion_min_ns  insertion_max_ns  skew_ns"
 foreach {clock mux} {clk_sys u_clocks/u_clkctl_sys/u_mux/u_cell clk_ro u_clocks/u_clkctl_ro/u_mux/u_cell \

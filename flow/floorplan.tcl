@@ -92,10 +92,12 @@ for {set row 0} {$row < 4} {incr row} {
   set bottom [expr {$bottom + $macro_height}]
 }
 
-# each top edge is raised to 0.8 um above a multiple of 6.9 um, where the macro's pins meet the routing grid
+# Each top edge is raised to a multiple of 6.9 um, the global route's tile. With the edges 0.8 um above
+# a multiple (up to run r31), the first tile row of a channel held a sliver of the macro below, which
+# left it almost no vertical capacity, and 52 of run r31's 97 overflow stood in those rows.
 set row_bottom {}
 foreach bottom $planned_bottom {
-  set top [expr {ceil(($bottom + $macro_height - 0.8) / 6.9) * 6.9 + 0.8}]
+  set top [expr {ceil(($bottom + $macro_height) / 6.9) * 6.9}]
   lappend row_bottom [expr {round(($top - $macro_height) * 200) / 200.0}]
 }
 

@@ -41,8 +41,8 @@ if {$in_channel} {
 
 # repair before the global route, on placement parasitics
 # The electrical repair of the scan chains (stitched after the placement repair), the repeater chains,
-# and setup and hold at both corners. Repaired on global-route parasitics inside
-# an incremental route, repair_design had not finished after 25 minutes (run r07).
+# and setup at both corners. Repaired on global-route parasitics inside an incremental route,
+# repair_design had not finished after 25 minutes (run r07). Hold is repaired once, after the route.
 estimate_parasitics -placement
 report_tns -digits 3 > $results/reports/grt_timing_before_repair.txt
 report_worst_slack -max -digits 3 >> $results/reports/grt_timing_before_repair.txt
@@ -50,7 +50,6 @@ repair_design -slew_margin 10 -cap_margin 10
 source flow/repeaters.tcl
 replace_repeater_chains
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 40
-repair_timing -hold -hold_margin 0.10 -allow_setup_violations
 detailed_placement
 check_placement -verbose
 
@@ -84,6 +83,19 @@ set congestion $results/reports/grt_congestion.rpt
 file delete $congestion
 tee -variable route_messages [list global_route -congestion_iterations 20 \
   -congestion_report_file $congestion -allow_congestion -verbose]
+
+# hold at both corners on the global route of the balanced tree
+# The margin covers the difference between this estimate at max RC and the extracted min RC that the
+# fast corner is signed off with. The hold cells' nets are routed incrementally, and their congestion
+# replaces the report above.
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 3 > $results/reports/grt_hold_before_repair.txt
+global_route -start_incremental -allow_congestion
+repair_timing -hold -hold_margin 0.10 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+file delete $congestion
+global_route -end_incremental -allow_congestion -congestion_iterations 20
 
 # overflow in the middle write channel, between rows 1 and 2 of the macro field (design review, row B3)
 set sram_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]

@@ -79,7 +79,10 @@ module ctu_trig_out (
 
   // transport stage in the middle write channel
   // The word crosses the macro field to the east edge in two halves, through this
-  // register, which takes one of the two spare latency cycles at 80 bins.
+  // register, which takes one of the two spare latency cycles at 80 bins. It loads
+  // every cycle, zero between triggers, because trig_word takes it only behind
+  // transport_valid. With a load enable, synthesis merged the hold into the word's
+  // last gate in the west band, and each bit crossed the west half of the channel twice.
   reg [31:0] transport_word;
   reg        transport_valid;
 
@@ -90,8 +93,7 @@ module ctu_trig_out (
       inc_collided <= 4'd0;
       inc_trigger <= 1'b0;
     end else begin
-      if (send)
-        transport_word <= word;
+      transport_word <= send ? word : 32'd0;
       transport_valid <= send;
       inc_collided <= send ? total - 4'd1 : 4'd0;
       inc_trigger <= send;

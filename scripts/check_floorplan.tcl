@@ -73,9 +73,9 @@ foreach column [lsort -integer [array names ring]] {
     fail "ring $column is outside the core"
   }
   set top [um [$box yMax]]
-  set remainder [expr {fmod($top - 0.8, 6.9)}]
+  set remainder [expr {fmod($top, 6.9)}]
   if {min($remainder, 6.9 - $remainder) > 0.01} {
-    fail [format "ring %d top edge %.3f um is not 0.8 um above a multiple of 6.9 um" $column $top]
+    fail [format "ring %d top edge %.3f um is not on a multiple of 6.9 um" $column $top]
   }
   set halo [$inst getHalo]
   if {$halo eq "NULL" || [$halo xMin] < 5000 || [$halo yMin] < 5000 || [$halo xMax] < 5000 || [$halo yMax] < 5000} {
