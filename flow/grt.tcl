@@ -41,8 +41,7 @@ if {$in_channel} {
 
 # repair before the global route, on placement parasitics
 # The electrical repair of the scan chains (stitched after the placement repair), the repeater chains,
-# and setup at both corners. Repaired on global-route parasitics inside an incremental route,
-# repair_design had not finished after 25 minutes (run r07). Hold is repaired once, after the route.
+# and setup at both corners. It is repaired again on the route, and hold once, after it.
 estimate_parasitics -placement
 report_tns -digits 3 > $results/reports/grt_timing_before_repair.txt
 report_worst_slack -max -digits 3 >> $results/reports/grt_timing_before_repair.txt
@@ -84,14 +83,31 @@ file delete $congestion
 tee -variable route_messages [list global_route -congestion_iterations 20 \
   -congestion_report_file $congestion -allow_congestion -verbose]
 
-# hold at both corners on the global route of the balanced tree
-# The margin covers the difference between this estimate at max RC and the extracted min RC that the
-# fast corner is signed off with. The hold cells' nets are routed incrementally, and their congestion
-# replaces the report above.
+# repair on the global route
+# The placement estimate reads the routed wire about 1.7 times short, so the repairs run again on the route's
+# own parasitics, with the layer figures of flow/corners.tcl, inside an incremental route. On run r35's tree
+# they took setup from -1.99 to +0.045 ns and the slew violations from 9,078 to 822, in 30 minutes (trial
+# r36), where run r07 had stopped repair_design after 25 minutes on an overflowed route. Hold follows once,
+# against the balanced tree. Its margin covers the difference between this estimate at max RC and the
+# extracted min RC that the fast corner is signed off with. The new cells' nets are routed incrementally,
+# and their congestion replaces the report above.
 estimate_parasitics -global_routing
-report_worst_slack -min -digits 3 > $results/reports/grt_hold_before_repair.txt
+set repair_report [open $results/reports/grt_repair.txt w]
+proc repair_status {report step} {
+  puts $report [format "%-22s setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations" $step \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  flush $report
+}
+repair_status $repair_report "before"
 global_route -start_incremental -allow_congestion
+repair_design -slew_margin 10 -cap_margin 10
+repair_status $repair_report "after repair_design"
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 40
+repair_status $repair_report "after setup repair"
 repair_timing -hold -hold_margin 0.10 -allow_setup_violations
+repair_status $repair_report "after hold repair"
+close $repair_report
 detailed_placement
 check_placement -verbose
 file delete $congestion
