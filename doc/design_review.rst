@@ -10,7 +10,8 @@ tested. Rows M1 and M2 are the mutants that survived run r10. Rows R1 to R15 are
 changed floorplan, constraints and clock controller, read against the requirements before run r11, rows R16
 to R23 those of a review of the rewritten section Clock tree after the tree stage of run r11, and rows R24 to R34
 those of a review of the rib tree and its insertion floor, read against the requirements after the first trials of
-run r28 and before runs r29 and r30 reached the tree stage. Bench runs are named by their ``+test`` argument.
+run r28 and before runs r29 and r30 reached the tree stage. Rows T1 and T2 are the causes of run r31's global-route
+overflow, found by tracing its congested tiles to their nets. Bench runs are named by their ``+test`` argument.
 
 All twelve bench runs (workload, clusters, skew, wrap, config, stale, reset_sys, reset_ro, reset_ahb, resets_min,
 overrun and collision) pass on the RTL at commit ab05161 under
@@ -633,10 +634,12 @@ The power and IR run is not yet run.
      - The row now lies at the middle of the domain's leaves (y about 1,080 um), in the middle write channel. That
        does not cure it: clk_ro's registers in the macro field stand in the read channels, across ring rows 1 and
        2 from that row, and in run r31's global route a rib to the upper read channel took 4,015 um of guides
-       around ring 4 (0.769 ns of slew, clk_ro skew 0.777 ns on the estimate). A row for each read channel is
-       not yet built.
-     - global route of run r31
-     - open
+       around ring 4 (0.769 ns of slew, clk_ro skew 0.777 ns on the estimate). Each channel and edge strip of
+       the macro field now has a row of its own for the leaves that stand in it, and the leaves west and east of
+       the field have one each.
+     - run r35, routed: clk_ro 2.997 to 3.453 ns, skew 0.456 ns at ss on the flow's extraction (run r31: 2.949
+       to 4.172 ns, 1.223 ns)
+     - changed
    * - R29
      - The floor's spacing is not the tree's. The gain of 0.5 ns uses repeats every 2,170 and 2,410 um, where the
        code repeats every 1,400 um, which gives 0.427 ns per mm on empty met3.
@@ -664,10 +667,11 @@ The power and IR run is not yet run.
      - flow/closure.tcl stops on the new tree, which has no ``hclk_tree_root`` buffer, and flow/closure6.tcl and
        flow/closure7.tcl name the old tree's cells.
      - medium
-     - The closure rounds are no longer part of the flow, which ends at the ECO stage. The hclk delay that the
-       closure rounds added is not made by the tree stage (section Pins and controllers).
-     - sign-off ``clocks`` on the next routed layout of this flow, not yet run
-     - open
+     - The closure rounds are no longer part of the flow, which ends at the ECO stage. The tree stage pads the
+       scan clock input of the hclk mux until the latest hclk sink is level with the latest clk_sys sink in
+       shift (section Pins and controllers).
+     - sign-off ``clocks`` on run r35: 27 of 27, scan_clk port skew in shift 0.378 ns
+     - changed
    * - R33
      - The section's introduction and flow/cts.tcl still spoke of the default rule, of run r11's wire figures and
        of no trunk rule, and with exactly three starts the code hangs all of them on the mux while the text said
@@ -683,4 +687,23 @@ The power and IR run is not yet run.
      - low
      - The text gives that case and its cost.
      - reading of the section
+     - changed
+   * - T1
+     - The trigger word crossed the west half of the middle write channel twice. Synthesis merged the transport
+       register's hold into the last gate of the word logic in the west band, so each bit's Q ran back west and
+       its D east again, 31 nets that took the channel to 2.38 nets per um of height against about 2.2 tracks
+       per um in the tile columns of the met4 straps.
+     - high
+     - The transport register loads every cycle, zero between triggers, since ``trig_word`` takes it only behind
+       ``transport_valid``.
+     - global route of run r35: 0 overflow (run r31: 97); design, bench, coverage and mutants on the RTL
+     - changed
+   * - T2
+     - Each macro top edge stood 0.8 um above a multiple of the 6.9 um global-route tile, so the first tile row of
+       the channel above held a sliver of the macro and had almost no vertical capacity. All 52 vertical overflow
+       of run r31 stood in those rows.
+     - medium
+     - The top edges stand on a multiple of 6.9 um (section Macro field), and scripts/check_floorplan.tcl holds
+       them there.
+     - global route of run r35: 0 overflow; detailed route of run r35: 0 violations
      - changed

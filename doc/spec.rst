@@ -899,8 +899,40 @@ slew at every register and ring clock pin to 150 ps at the typical corner.
 
 Each domain has its own tree from the root mux of its controller, built by flow/cts.tcl. Delays in this section are
 at ss_100C_1v60 with the 5% late derate of the constraints and include the wire of the net that a level drives.
-The tree stage times clock wires with 0.354 ohm and 0.201 fF per um (flow/corners.tcl), the figures of the routed
-root nets of run r27 on met3 and met4 with their vias.
+The tree stage builds the tree on placement estimates, with clock wires at 0.354 ohm and 0.201 fF per um
+(flow/corners.tcl), the figures of the routed root nets of run r27 on met3 and met4 with their vias. It then
+routes the block globally and balances the tree on that route, with the layer figures that scripts/wire_figures.py
+fitted to the clock nets of run r27 as routed and extracted at max RC.
+
+.. list-table:: Layer figures of the global-route estimate
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - layer
+     - ohm per um
+     - fF per um
+     - rules' plain table, fF per um
+   * - met1
+     - 1.680
+     - 0.175
+     - 0.133
+   * - met2
+     - 1.663
+     - 0.165
+     - 0.118
+   * - met3
+     - 0.2325
+     - 0.209
+     - 0.144
+   * - met4
+     - 0.2325
+     - 0.175
+     - 0.129
+
+On the placement estimate run r31's tree read 3.465 to 3.709 ns on clk_sys and was routed at 3.441 to 4.243 ns,
+because the routed leaf nets carried 1.56 times the estimated capacitance and the hub and start nets 1.28 and 1.35
+times, and a hop that the router took round the congested write channel, through the lower read channel and the
+vertical channel, added 1,000 um. The signal wire figure of placement and repair stays at met2 of the rules' plain table.
 
 Sinks
 -----
@@ -946,9 +978,11 @@ it, fed from its pin over a repeated wire when it is more than 300 um away. scan
 its pin to the three root muxes and the two ``u_scan_ready`` latches, each on its own repeated wire when it is more
 than 300 um away, and reaches the flops in shift through the domain trees. The insertion delay of hclk and scan_clk
 is not a target. In shift, though, sign-off holds every register on a port path within 1.2 ns of scan_clk's mean
-arrival at ss, and the hclk flops are the earliest of them. Release 1.0's layout met this with a ``clkdlybuf4s25_2``
-on the hclk mux output, added by a closure round after routing. The tree stage does not add it, since the clk_sys
-tree now ends about 1 ns earlier than before (section Insertion and skew).
+arrival at ss, and the hclk flops are the earliest of them, since the hclk tree is about 1.2 ns shorter than
+clk_sys's. The tree stage therefore pads the scan clock input of ``u_hclk_mux``, which only the test modes use, until
+the latest hclk sink in shift is level with the latest clk_sys sink (two delay cells in run r35). Release 1.0's
+layout and run r27 met the limit with a ``clkdlybuf4s25_2`` on the hclk mux output, added by a closure round after
+routing.
 
 .. list-table:: Clock pins and roots
    :header-rows: 1
@@ -1080,18 +1114,22 @@ Levels
 
 Behind the root mux every tree buffer is a ``clkbuf_16``. The pin is driven by the port driver of the constraints
 (``buf_2``), the controller level is ``sdlclkp_4`` and ``mux2_8``, the window-sum gates are ``sdlclkp_4``, and the
-balance pads are delay cells (section Balance). A tree carries the clock along a row through the middle of its
-registers and then straight north or south to them, so that no sink pays for its distance twice.
+balance pads are delay cells (section Balance). A tree carries the clock along rows through its registers and then
+straight north or south to them, so that no sink pays for its distance twice.
 
 Registers are gathered into leaves of at most 20 within 160 um (width plus height of the cluster), by halving at the
 median across the longer side until both bounds hold, and each leaf buffer stands at its centroid. Every ring clock
-pin has a leaf of its own beside the pin, outside the macro. The leaves are cut into columns of at most 150 um in x.
-Each column is split into a north and a south half at the row halfway between the domain's southernmost and
-northernmost leaves (y of about 1,090 um for clk_sys and 1,080 um for clk_ro), and each half is taken outward from
-the row in ribs of at most 8 leaves. A rib's buffer stands on the row at its column, so that the rib runs straight
-away from it.
+pin has a leaf of its own beside the pin, outside the macro. The leaves fall into groups, each with its own row:
+the leaves west of the macro field, with a row halfway between their southernmost and northernmost leaf, the leaves
+east of it likewise, and inside the field the leaves of each channel or edge strip, with the row along its middle.
+A leaf inside the field but level with a macro row, such as the leaf of a ring pin in the vertical channel, joins
+the nearest channel. In run r31 a single row through the middle write channel served clk_ro's registers in the
+read channels, and a rib of 530 um from it was routed 4,015 um round ring 4. The leaves of a group are cut into
+columns of at most 150 um in x, each column is split into a north and a south half at the group's row, and each
+half is taken outward from the row in ribs of at most 8 leaves. A rib's buffer stands on the row at its column, so
+that the rib runs straight away from it. In run r35 clk_sys had five rows, clk_ro three and hclk one.
 
-Rib buffers are gathered along the row, in order of distance from the mux, into regions of at most 8 within
+Rib buffers are gathered along each row, in order of distance from the mux, into regions of at most 8 within
 400 um. A region's hub stands on the line from the mux to the region's nearest rib, so far short of it that the
 hop and the region take at most 1,100 um of wire together, which holds the hub's slew under 0.5 ns at the wire
 figures above. The hub's net carries both that last hop and the ribs. Each hub gets a repeated wire from a
@@ -1107,8 +1145,10 @@ met2.
 Balance
 -------
 
-After the tree of a domain is built, it is legalized and then timed on placement estimates in func. The balance
-works on groups of siblings, from the bottom up: the leaves of each rib, then the ribs of each hub and the gates of
+After the trees of all three domains are built, they are legalized, the block is routed globally with the clock
+layers and adjustments of the global route stage, and the trees are timed in func on that route with the layer
+figures above. The nets that each round of pads changes are routed again incrementally before the next round.
+The balance works on groups of siblings, from the bottom up: the leaves of each rib, then the ribs of each hub and the gates of
 each gate hub, then all starts of the domain, and last every leaf of the domain, gated leaves included, against the
 domain's latest sink. Each level is timed again after the level below has been padded, and the target of a group is
 the latest sink below its latest child at that time.

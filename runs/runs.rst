@@ -320,6 +320,42 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - 97
      - 0 router violations; 1,340 antenna nets
      - as r27 at placement
+   * - r32 clean checkout of c0ebfd5
+     - fe960be
+     - ECO stage, stopped; routed DEF equal to run r31's (record of runs r32 to r36)
+     - -1.543 before the ECO stage
+     - not read
+     - not judged
+     - 97
+     - 0 router violations; 1,097 antenna nets
+     - as r27 at placement
+   * - r33, r34 rows per channel, balance on the global route
+     - fe960be
+     - tree stage (r33) and global route stage (r34) on run r27's placement
+     - not read
+     - not read
+     - 1,466 hold cells (r34)
+     - 59 (r34)
+     - not routed
+     - as r27 at placement
+   * - r35 clean checkout of 20ca866
+     - 20ca866
+     - ECO stage, views, own checks and sign-off: **SIGNOFF FAIL**, 28 passed (slack, electrical, record failed)
+     - sign-off: -2.311
+     - not read
+     - sign-off: -0.025
+     - 0
+     - 0 router violations; DRC, LVS, antenna pass; skew 0.455 and 0.466 ns at ss
+     - 776,390 logic
+   * - r36 repair on the global route
+     - 20ca866
+     - global route stage of e0c5fd0 on run r35's tree, detailed route, ECO stage (not finished)
+     - -0.150 before the ECO stage
+     - not read
+     - not judged
+     - 0
+     - 0 router violations; 91 antenna nets
+     - not read
 
 Three reports read run r10's final layout and sign-off folder without changing them: the hand-off views read back
 through LEF and Liberty (r10_views_readback.rst), the growth of cell area by class (r10_area_account.rst), and the

@@ -26,14 +26,15 @@ seventh closure round, each on a copy of the previous build folder (records of r
 [r25](runs/r24_r25_clock_eco.rst) and [r27](runs/r26_r27_closure7.rst)). That chain is rebuilt from commit
 d016530. runs/signoff.csv holds run r27's figures, and the table below gives them.
 
-The flow of this commit is being reworked for release 1.1, and no layout of it has been through the ECO stage or
-sign-off. It builds the fourth clock tree, the rib tree of the specification's section Clock tree, and ends at the ECO stage: the closure
-and slew rounds, which mended what the earlier stages left and named the old tree's cells, are no longer part of
-it. The rib tree meets the skew limit on both domains and the insertion limit on clk_ro on the tree stage's
-estimate, and clk_sys insertion stays over 3.5 ns. Routed (run r31, detailed route 0 violations), it misses both
-limits on both domains (runs r28 to r31, [record](runs/r28_r31_rib_tree.rst)). The
-figures of this README's table come from run r27 unless a row names run r31, which ran the flow of commit 696b6b0. The
-specification derives the insertion floor of clk_sys at 3.54 ns with the wire as routed at the present pins.
+The flow of this commit is being reworked for release 1.1 and has not been signed off. Its tree stage gives each
+channel of the macro field its own row and balances the trees on a global route; the global route stage repairs on
+its own parasitics and repairs hold once. Run r35 (commit 20ca866, from a clean checkout with `make signoff`) routed
+with 0 global-route overflow and 0 router violations, met the skew limit on both domains at ss, tt and ff (0.455 and
+0.466 ns at ss) and clk_ro's insertion limit (3.468 ns), and passed sign-off's clocks, DRC, LVS and antenna, but
+ended **SIGNOFF FAIL** on slack (setup -2.311 ns) and electrical, since its repairs before routing saw only the
+placement estimate. The global route repairs of commit e0c5fd0 took a layout of that tree into the ECO stage at
+-0.150 ns instead of -2.142 ns (trial r36, not signed off). Records: [r32 to r36](runs/r32_r36_channel_rows.rst).
+The figures of this README's table come from run r27 unless a row names another run.
 
 | target | limit | measured, run r27 |
 |---|---|---|
@@ -51,8 +52,8 @@ specification derives the insertion floor of clk_sys at 3.54 ns with the wire as
 | antenna | clean | pass (0 nets) |
 | setup, hold, removal, recovery in every mode, ss to ff | met | met in every mode and corner: setup +0.075 ns at ss (func and capture), hold +0.049 ns at ff, removal and recovery met |
 | electrical limits | none over | 0 slew pins at ss, tt and ff; capacitance 0 (run r25: 24, 3 and 2 slew pins; run r20: 255, 5 and 0) |
-| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.645 to 5.099 ns, skew 1.454 ns; clock tree slew at most 0.482 ns. Rib tree of this flow, run r31: 3.465 to 3.709 ns, skew 0.244 ns on the tree stage's estimate; routed 3.441 to 4.243 ns, skew 0.802 ns |
-| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.404 to 3.834 ns, skew 0.430 ns. Rib tree, run r31: 2.945 to 3.160 ns, skew 0.215 ns on the tree stage's estimate; routed 2.949 to 4.172 ns, skew 1.223 ns |
+| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.645 to 5.099 ns, skew 1.454 ns; clock tree slew at most 0.482 ns. Run r35 (this flow, not signed off): 3.608 to 4.062 ns, skew 0.455 ns; tt 0.292 ns, ff 0.181 ns |
+| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.404 to 3.834 ns, skew 0.430 ns. Run r35: 3.001 to 3.468 ns, skew 0.466 ns; tt 0.265 ns, ff 0.187 ns |
 | sign-off `clocks` | pass | pass; scan_clk port skew in shift at ss 0.784 ns (run r25: 1.012 ns; run r23: 1.2136 ns) |
 | power on the workload, static IR drop | reported; 3% | 114.5 mW; 0.23% |
 | hand-off views read back | model within 50 ps of flat | LEF and Liberty link; model within 27 ps of flat at ss, 14 ps at tt, 5 ps at ff (run r26's views, the same database) |
@@ -68,18 +69,13 @@ release 1.0, and run r27's signed-off layout.
 Open, each with its figure and cause in [signoff/pending](signoff/pending) where it applies:
 
 - Clock trees (own check): on run r27's layout, insertion over 3.5 ns on both domains (clk_sys 5.099 ns, clk_ro
-  3.834 ns at ss) and clk_sys skew over 0.6 ns (1.454 ns). Four trees missed the insertion limit. The fourth, the
-  rib tree, gives clk_sys 3.465 to 3.709 ns and skew 0.244 ns, clk_ro 2.945 to 3.160 ns and skew 0.215 ns on the
-  tree stage's estimate (run r31). Routed, it gives clk_sys 3.441 to 4.243 ns (skew 0.802 ns) and clk_ro 2.949 to
-  4.172 ns (skew 1.223 ns), because ribs from the row in the middle write channel reach the registers of the read
-  channels around the rings; its rows must follow those channels. The specification derives a floor of 3.54 ns for clk_sys
-  with the wire as routed, and a spacing rule that would lower it was dropped by the global router (run r29).
-- Global route overflow: 104 on run r16's floorplan, 97 with the rib tree (run r31), and 2,074 with wire figures calibrated to the routed
-  extraction, whose placement added 6,700 repeaters, many in the channels beside the east rings (runs r29 and
-  r30). Those figures are therefore not in this commit's flow.
-- No ECO stage, hand-off views' readback or sign-off of this commit's flow, no single `make signoff` from a clean
-  checkout, and no release 1.1. Run r31's routed layout reads -1.543 ns of clk_sys setup and 1,340 antenna nets
-  before the ECO stage.
+  3.834 ns at ss) and clk_sys skew over 0.6 ns (1.454 ns). Run r35's layout meets skew on both domains at every
+  corner and clk_ro insertion, but clk_sys insertion is 4.062 ns at ss (floor 3.54 ns in the specification) and
+  48 tree pins are over the 0.5 ns slew limit (up to 0.611 ns, not yet traced).
+- Global route overflow: 0 in runs r35 and r36 (row T1 and T2 of the design review); 104 on run r27's chain.
+- Run r35 fails sign-off on slack and electrical. The repairs on the global route (e0c5fd0) have not yet been
+  through the ECO stage and sign-off, and no `make signoff` from a clean checkout has yet ended SIGNOFF PASS within
+  five hours (run r35: about 6.3 hours with other runs on the machine). No release 1.1.
 
 ## Release 1.0
 
@@ -98,8 +94,12 @@ The RTL is frozen at commit fe960be. It differs from the first freeze (16408fc) 
 (`rtl/ctu_clock_ctrl.v`), whose root select could cut a functional pulse when test_mode rose with scan_en
 already high (design review, row D13; the reason is recorded in [run r11](runs/r11_closure.rst)), and in the time
 counter (`rtl/ctu_time.v`), whose structure caused the two setup misses of run r14's sign-off (the reason and the
-equivalence proof against the previous freeze, 09298e1, are recorded in [run r15](runs/r15_closure.rst)). A later
-RTL change needs a reason from a report, a review or a failing test, recorded in runs/.
+equivalence proof against the previous freeze, 09298e1, are recorded in [run r15](runs/r15_closure.rst)). Commit
+20ca866 changes the trigger word's transport register (`rtl/ctu_trig_out.v`), which now loads every cycle with the
+word zeroed between triggers, because its hold sent every word bit across the middle write channel twice and
+overflowed the global route (design review, row T1; [record](runs/r32_r36_channel_rows.rst)). The ports see the
+same words, and the bench, coverage and mutants pass on it. A later RTL change needs a reason from a report, a
+review or a failing test, recorded in runs/.
 
 ## Building and testing
 
