@@ -38,9 +38,10 @@ set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
 
 # reset pins
 # The resets are asynchronous to the functional clocks and are released through reset synchronizers, so each
-# pin is bounded in delay and has no hold check against them. In capture they reach the flops directly and the
-# pattern holds them steady. In shift they are timed against scan_clk like every port, and the flow keeps
-# that removal check.
+# pin is bounded in delay and has no hold check against them. In capture they reach the flops directly, and the
+# test sequence (integration notes, section Scan test) allows no reset edge from the fall of scan_en to the end
+# of the capture step, so none comes near a capture pulse. In shift they are timed against scan_clk like every
+# port, and the flow keeps that removal check.
 set reset_pins [get_ports {rst_sys_n rst_ro_n hresetn}]
 set_max_delay 10.0 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins -to [get_clocks [list clk_sys clk_ro $ahb_clock]]

@@ -111,9 +111,10 @@ module ctu_ahb_bank (
   assign select_rw = select_threshold | select_width | select_admit_offset | select_latency
                    | select_ro_length | select_floor_lo | select_floor_hi | select_mask;
 
-  // the reset flag rises without regard to hclk, so the bank acts on a
-  // synchronized copy to keep hreadyout and its own state in step with the master
+  // the reset flags rise without regard to hclk, so the bank acts on synchronized copies to keep
+  // hreadyout, hrdata and its own state in step with the master
   wire sys_reset_seen;
+  wire ro_reset_seen;
 
   ctu_sync #(
     .WIDTH       (1),
@@ -123,6 +124,16 @@ module ctu_ahb_bank (
     .rst_n (hrst_n),
     .d     (sys_reset_hclk),
     .q     (sys_reset_seen)
+  );
+
+  ctu_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1)
+  ) u_ro_reset_sync (
+    .clk   (hclk),
+    .rst_n (hrst_n),
+    .d     (ro_reset_hclk),
+    .q     (ro_reset_seen)
   );
 
   // configuration transfer
@@ -283,7 +294,7 @@ module ctu_ahb_bank (
   wire [31:0] mask_word;
   reg  [31:0] read_word;
 
-  assign status_word = {28'd0, transfer_due | cfg_busy, status_time_synced, ro_reset_hclk, sys_reset_hclk};
+  assign status_word = {28'd0, transfer_due | cfg_busy, status_time_synced, ro_reset_seen, sys_reset_seen};
   assign mask_word = shadow_mask[32*phase_address[5:2] +: 32];
 
   always @* begin

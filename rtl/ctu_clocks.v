@@ -83,7 +83,7 @@ module ctu_clocks (
   wire ro_out_of_reset_hclk;
 
   // the flags only feed status and the bank's handshake control, so they keep their synchronizer in test
-  // mode too and no reset pin reaches hrdata without a register
+  // mode too; a pin clears them at once, and the bank reads them through synchronizers of its own
   ctu_reset_sync u_rst_sys_flag (
     .clk       (hclk_root),
     .rst_in_n  (rst_sys_n),

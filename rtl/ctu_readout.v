@@ -105,15 +105,21 @@ module ctu_readout #(
   wire        issue_trailer;
   wire        issue;
   wire [1:0]  issue_kind;
+  wire        column_done;
+  wire [2:0]  issue_column_number;
 
   // every word in flight has a place reserved in the buffer
   assign in_flight = {2'd0, op_valid[0]} + {2'd0, op_valid[1]} + {2'd0, op_valid[2]} + {2'd0, op_valid[3]};
   assign committed = buffer_count + {1'b0, in_flight};
   assign can_issue = (committed < BUFFER_DEPTH);
+  // a column whose hits are all issued hands on to the next column header, or after column 7 to the
+  // trailer, in the same cycle, so that the words of an event follow one another without a gap
+  assign column_done = (state == COLUMN_HITS) & ~send_more[column];
   assign issue_event = header_pending & can_issue;
-  assign issue_column = (state == COLUMN_HEADER) & ~header_pending & can_issue;
+  assign issue_column = (((state == COLUMN_HEADER) & ~header_pending) | (column_done & (column != 3'd7))) & can_issue;
   assign issue_hit = (state == COLUMN_HITS) & send_more[column] & can_issue;
-  assign issue_trailer = (state == TRAILER) & can_issue;
+  assign issue_trailer = ((state == TRAILER) | (column_done & (column == 3'd7))) & can_issue;
+  assign issue_column_number = column_done ? column + 3'd1 : column;
   assign issue = issue_event | issue_column | issue_hit | issue_trailer;
   assign issue_kind = issue_event ? OP_EVENT :
                       issue_column ? OP_COLUMN :
@@ -170,10 +176,10 @@ module ctu_readout #(
         COLUMN_HITS: begin
           if (!send_more[column]) begin
             if (column == 3'd7) begin
-              state <= TRAILER;
+              state <= issue_trailer ? IDLE : TRAILER;
             end else begin
               column <= column + 3'd1;
-              state <= COLUMN_HEADER;
+              state <= issue_column ? COLUMN_HITS : COLUMN_HEADER;
             end
           end
         end
@@ -237,7 +243,7 @@ module ctu_readout #(
     end else begin
       op_valid <= {op_valid[2:0], issue};
       op_kind <= {op_kind[5:0], issue_kind};
-      op_column <= {op_column[8:0], column};
+      op_column <= {op_column[8:0], issue_column_number};
 
       // trailer counts, overrun is added when the trailer is formed
       if (pop) begin
