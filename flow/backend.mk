@@ -107,6 +107,11 @@ own-checks: views
 	run views_negative $(MAKE) check-views-negative FINAL=$(FINAL); \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; echo "own-checks: PASS"
 
+# the own checks run beside sign-off, and the target fails if either of them fails
 signoff: views power-sources
-	-$(MAKE) own-checks FINAL=$(FINAL)
-	signoff run signoff/ctu.toml -j $(THREADS) -D final=$(FINAL)
+	@mkdir -p $(RESULTS)/logs; $(MAKE) own-checks FINAL=$(FINAL) > $(RESULTS)/logs/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/ctu.toml -j $(THREADS) -D final=$(FINAL); status=$$?; \
+	wait $$own; own_status=$$?; \
+	cat $(RESULTS)/logs/own_checks.log; \
+	[ $$own_status -eq 0 ] || echo "signoff: own checks failed (log in $(RESULTS)/logs/own_checks.log)"; \
+	[ $$status -eq 0 ] && [ $$own_status -eq 0 ]
