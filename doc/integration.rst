@@ -149,8 +149,8 @@ Neighbours
    * - system timing
      - a one-cycle ``time_sync`` on clk_sys at the epoch mark that the digitizers' counters share
    * - trigger system
-     - takes each trigger word as sent, with no backpressure, 17 clk_sys cycles after the zero-skew edge of its
-       leading-time slice at 80 bins, and sends ``trig_accept`` as a one-cycle pulse per accepted trigger
+     - takes each trigger word as sent, with no backpressure, K+10 clk_sys cycles (18 at 80 bins) after the zero-skew
+       edge of its leading-time slice, and sends ``trig_accept`` as a one-cycle pulse per accepted trigger
    * - link block
      - supplies clk_ro and rst_ro_n, takes words on valid and ready, and drops a partial event when the next event
        header arrives

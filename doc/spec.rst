@@ -181,22 +181,22 @@ cycles, which caps the depth at 88 with it and at 96 without it.
      - block cells at first synthesis
    * - 48
      - 4
-     - 13
+     - 14
      - not synthesized
      - not synthesized
    * - 64
      - 6
-     - 15
+     - 16
      - 17,972
      - not yet run (entered from the first synthesis record in runs/)
    * - 80
      - 8
-     - 17
+     - 18
      - 21,918
      - not yet run (entered from the first synthesis record in runs/)
    * - 96
      - 10
-     - 19
+     - 20
      - not synthesized
      - not synthesized
 
