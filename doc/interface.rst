@@ -207,9 +207,9 @@ A longer pulse loads 0 at each edge and the last one counts.
 Trigger port
 ============
 
-``trig_valid`` is high for exactly one clk_sys cycle per word. ``trig_word`` holds its last value while
-``trig_valid`` is low, and the receiver takes it only with ``trig_valid``. The word format is given in the
-specification, section Data formats. With the coarse time u of the leading time in
+``trig_valid`` is high for exactly one clk_sys cycle per word. ``trig_word`` is 0 after rst_sys_n and otherwise
+holds its last value while ``trig_valid`` is low, and the receiver takes it only with ``trig_valid``. The word
+format is given in the specification, section Data formats. With the coarse time u of the leading time in
 ``trig_word[31:15]``, the word is registered at time ``u + D + K + 10``, which is ``u + D + 18`` at 80 bins, for all
 words. At most one word is sent per coarse time. Words of consecutive coarse times can come on consecutive cycles,
 but no two words share a cycle.

@@ -291,10 +291,11 @@ cycles less from that hit.
 Each word therefore leaves at edge K+10 counted from the zero-skew edge of its own leading-time slice u. With the
 word registered at time ``n_out``, the latency is ``(n_out - u - D) mod 2^17``, which is 18 at 80 bins for all
 words. ``trig_valid`` is high for exactly one cycle per word, and words of consecutive slices can leave on
-consecutive cycles. ``trig_word`` holds its last value while ``trig_valid`` is low. The datapath registers have no
-reset. At 80 bins two of the 19 allowed cycles were spare. Placement showed that the path from the output stage to
-the east register cannot cross the macro field in one cycle (run r06: -5.4 ns at the slow corner on placement
-estimates), so one spare cycle holds the transport register, and one cycle is still spare.
+consecutive cycles. ``trig_word`` is 0 after rst_sys_n and otherwise holds its last value while ``trig_valid`` is
+low. Of the datapath registers, those that carry hit words, ages, window sums and word fields have no reset. At 80
+bins two of the 19 allowed cycles were spare. Placement showed that the path from the output stage to the east
+register cannot cross the macro field in one cycle (run r06: -5.4 ns at the slow corner on placement estimates), so
+one spare cycle holds the transport register, and one cycle is still spare.
 
 Rings and write pointers
 ========================
