@@ -106,7 +106,9 @@ Time base
 The west inputs (``hit_data``, ``hit_valid``, ``time_sync``) and ``trig_accept`` are registered at the same clk_sys
 edge by the port registers. The 17-bit coarse time counter ``now`` is updated at that edge too, to 0 when
 ``time_sync`` is registered high and to ``now + 1`` otherwise. A hit or accept is said to be registered at time n
-when it is registered at the edge after which ``now`` equals n.
+when it is registered at the edge after which ``now`` equals n. rst_sys_n clears ``now``, which counts on from the
+third clk_sys edge after the release, so an accept at the k-th edge after the release, before the first
+``time_sync``, is registered at time ``a = k - 2``.
 
 ``time_sync`` marks the system epoch that the digitizers' counters share. It realigns ``now`` after a reset of
 clk_sys alone and after any difference of one edge in reset release. A realignment (the one-cycle internal pulse
