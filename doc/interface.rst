@@ -594,7 +594,8 @@ The table gives the outcome wherever two requests can meet on one address or res
        carries the bank's values
    * - ``time_sync`` during traffic
      - the coarse time realigns and the histogram is cleared. Words of slices decided before the realigning edge
-       leave at their fixed edge with leading times of the old count. Decisions resume K+5 edges after the
+       leave at their fixed edge with leading times of the old count, and so does the word of the slice decided at
+       the realigning edge, from the histogram before the clear. Decisions resume K+5 edges after the
        realigning edge from slice ``(0 - D) mod 2^17``, and later accepts read only hits registered at the
        realigning edge or after it.
    * - configuration write during traffic

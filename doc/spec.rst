@@ -122,7 +122,8 @@ early or late, and no slice is decided. At each realignment the histogram is cle
 Slices are then decided from slice ``t0 = (0 - D) mod 2^17`` on, which is the slice whose zero-skew edge is the
 realigning edge. The predecessor window of the first decided slice counts as not over threshold, and slices before
 ``t0`` are not decided. Decisions resume K+5 edges after the realigning edge. Words of slices decided before it
-still leave at their fixed edge and carry leading times of the old count.
+still leave at their fixed edge and carry leading times of the old count, and so does the word of the slice decided
+at the realigning edge, which uses the histogram before the clear.
 
 Port units and admission
 ========================
