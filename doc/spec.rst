@@ -652,7 +652,8 @@ The two hclk flags are raised at once with their pin and dropped through two hcl
    * - rst_ro_n
      - ``ro_valid`` low, the event on the link ends without trailer and queued events are lost, accepts are lost and
        counted, hits are still written and trigger words still sent, write pointers keep counting
-     - the first pushed record carries the lost flag, event numbers continue, the readout waits 4 clk_ro cycles
+     - the first pushed record carries the lost flag if an accept was lost during the reset, event numbers
+       continue, so the queued events that the reset flushed show as a gap, the readout waits 4 clk_ro cycles
    * - hresetn
      - AHB registers at their defaults and counter copies at 0, the active configuration keeps its last values
      - the bank sends its defaults to clk_sys, so the active configuration equals the readback again
