@@ -571,10 +571,10 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - accept and ``time_sync`` at the same edge
      - the accept is registered at time 0 of the new count
    * - readout stall (``ro_ready`` low)
-     - the word holds, events wait in the queue, and accepts beyond four are lost. The queued records are checked
-       for overrun in turn, and a column whose hits are overwritten during the stall is marked overrun and sends no
-       hit of a later turn. A column header that waits in the output buffer takes its column's overrun flag as it
-       leaves, unless the event's trailer is already queued.
+     - the word holds, events wait in the queue, which holds four besides the event being sent, and later accepts
+       are lost. The queued records are checked for overrun in turn, and a column whose hits are overwritten during
+       the stall is marked overrun and sends no hit of a later turn. A column header that waits in the output buffer
+       takes its column's overrun flag as it leaves, unless the event's trailer is already queued.
    * - ring overrun
      - the column header has overrun set when the column is marked before the header leaves the output buffer,
        only live hits are sent, and the trailer's lost mask marks the column
