@@ -187,7 +187,8 @@ below are counted from the release of the pin, with the release placed away from
        OKAY and no wait state.
    * - rst_ro_n or rst_sys_n
      - the joint reset leaves its synchronizer at the second clk_ro edge after the later of the two pins rises, and
-       the readout starts no event in the four clk_ro cycles after that
+       the readout starts no event in the four clk_ro cycles after that. In clk_sys, accepts registered from the
+       third edge after the later pin rises are pushed, and earlier ones are lost.
 
 Hit ports
 =========
