@@ -529,9 +529,11 @@ Counters and snapshot
 The counters are 16 bits, saturate at 0xFFFF, and are cleared only by rst_sys_n. The cycle in which each one
 counts is given in the specification, sections Port units and admission, Window sums and leading time, and Accept
 unit and queue. The counters are read through the status snapshot, whose round trip is about 320 ns and which is at
-most 2 us old. The hclk copies are cleared by hresetn and held clear while clk_sys is in reset, so counters and
-``STATUS[2]`` read 0 until the first snapshot, about 300 ns after either reset ends. A count read at least 200
-clk_sys cycles after the last counting event and after the release of rst_sys_n is exact.
+most 2 us old. The hclk copies are cleared by hresetn, and by rst_sys_n from the third hclk edge after its
+assertion, and are held clear while clk_sys is in reset. Counters and ``STATUS[2]`` therefore read 0 until the
+first snapshot, about 300 ns after either reset ends, and a read whose data phase ends at one of the first three
+hclk edges after rst_sys_n is asserted can return the old values. A count read at least 200 clk_sys cycles after
+the last counting event and after the release of rst_sys_n is exact.
 
 The active configuration resets to the same defaults as the registers under rst_sys_n. It follows the readback once
 a transfer has completed after the last write or reset, which ``STATUS[3]`` low shows.

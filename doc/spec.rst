@@ -469,8 +469,9 @@ The counters are 16 bits, saturate at 0xFFFF and are kept in clk_sys, where only
 increment is registered once before the add, so a count lags its event by one cycle. The bank requests a status
 snapshot continuously with a second four-phase handshake. clk_sys captures the six counters and the time-synced flag
 when it sees the request and holds them until the request drops. One round trip takes about 320 ns. The copies in
-hclk are cleared by hresetn and held clear while clk_sys is in reset, so they read 0 until the first snapshot, about
-300 ns after either reset ends.
+hclk are cleared by hresetn. Because the bank sees rst_sys_n through its own two-flop synchronizer, they are
+cleared from the third hclk edge after rst_sys_n is asserted and then held clear while clk_sys is in reset. They
+read 0 until the first snapshot, about 300 ns after either reset ends.
 
 Clocks and modes
 ================
@@ -645,8 +646,8 @@ The two hclk flags are raised at once with their pin and dropped through two hcl
      - after release
    * - rst_sys_n
      - ``hit_ready`` low, no trigger words, counters and event number at 0, active configuration at its defaults,
-       the event on the link ends without trailer and queued events are lost, counter reads return 0, AHB writes
-       complete with no transfer from two hclk cycles after the assertion
+       the event on the link ends without trailer and queued events are lost, counter reads return 0 from the third
+       hclk edge after the assertion, AHB writes complete with no transfer from two hclk cycles after the assertion
      - the hit ports open again, the bank reloads the configuration, no slice is decided until the first
        ``time_sync``, the readout waits 4 clk_ro cycles after its joint reset ends
    * - rst_ro_n
