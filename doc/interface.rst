@@ -163,9 +163,9 @@ With ``test_mode`` high the clk_sys and clk_ro roots follow their clock controll
 ``scan_clk``. With ``scan_en`` low (capture) the gates of clk_sys and clk_ro stay closed, except for exactly two
 functional-clock pulses after each falling edge of ``scan_en``, so with no capture request both domains are frozen.
 A readout word waiting on ``ro_data`` then stays there with ``ro_valid`` high even when ``ro_ready`` rises, and a
-capture request moves the stream by one word for each pulse that finds ``ro_ready`` high. ``scan_en`` changes only
-while ``scan_clk`` is low, and ``test_mode`` rises only while ``scan_en`` is low, at least three periods of each
-functional clock before ``scan_en`` rises.
+capture request moves the stream by one word for each pulse that finds ``ro_ready`` high. ``scan_en`` and
+``test_mode`` change only while ``scan_clk`` is low. ``test_mode`` may rise with ``scan_en`` low or already high, at
+least five periods of each functional clock before the first ``scan_clk`` edge.
 
 Reset release
 =============
