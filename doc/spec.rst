@@ -414,12 +414,14 @@ Rates
 At full hit rate a ring takes 75 M writes per second and keeps ``512 - GUARD = 496`` live entries, 6.6 us of hits.
 The window of an event then starts about L entries behind the upper limit. The search reads back 62.5 M entries per
 second, one per clk_ro cycle or 1.2 clk_sys cycles, while the ring goes on filling. The window's oldest entry is
-thus about 2.2 L entries old when the search reaches it. Streaming reads the hits a second time, and an event of
-window N carries at most 8N hits and 10 framing words, one word per clk_ro cycle (672 ns at N = 4, 2.2 us at
-N = 16). With an idle link and about 10 cycles through the accept unit and queue, a full-rate event at N = 4 is read
-without overrun for L up to about 200 cycles. Larger L, a stalled link, or accepts closer together than the link can
-carry their events, give overrun flags rather than silent loss. At lower hit rates the ring covers proportionally
-more time.
+thus about 2.2 L entries old when the search reaches it. Streaming reads the hits a second time. With one hit per
+column per coarse time, an event of window N carries at most 8N hits and 10 framing words, one word per clk_ro cycle
+(672 ns at N = 4, 2.2 us at N = 16). A column can also give several hits of one coarse time, one per cycle within
+its skew allowance or late, and the search sends every in-window entry, up to 496 per column, so an event can carry
+up to 8 x 496 hits. With an idle link and about 10 cycles through the accept unit and queue, a full-rate event at
+N = 4 is read without overrun for L up to about 200 cycles. Larger L, a stalled link, or accepts closer together
+than the link can carry their events, give overrun flags rather than silent loss. At lower hit rates the ring covers
+proportionally more time.
 
 Registers
 =========
