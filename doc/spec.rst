@@ -462,10 +462,10 @@ A write to a read-write register that arrives while a transfer is pending is hel
 transfer is done, and then completes and starts a new transfer. Reads, and writes to other registers, never wait.
 The bank starts a transfer of its defaults after hresetn ends, and a transfer of its current values after rst_sys_n
 ends. The active configuration therefore equals the readback once a transfer has completed after any reset. The bank
-sees ``sys_reset_hclk`` through its own two-flop synchronizer. Up to two hclk cycles after the flag rises, it cancels
-a pending request without waiting for ``ack`` and from then on completes read-write writes with no wait state and no
-transfer. The reload after the reset delivers them and starts two hclk cycles after the flag falls. The ``STATUS``
-bits take the flags directly.
+sees ``sys_reset_hclk`` through its own two-flop synchronizer. From the second hclk edge after the flag rises it
+completes read-write writes with no wait state and no transfer, and at the third it cancels a pending request
+without waiting for ``ack``. The reload after the reset delivers them and starts two hclk cycles after the flag
+falls. The ``STATUS`` bits take the flags directly.
 
 The counters are 16 bits, saturate at 0xFFFF and are kept in clk_sys, where only rst_sys_n clears them. Each
 increment is registered once before the add, so a count lags its event by one cycle. The bank requests a status
@@ -684,14 +684,15 @@ own synchronizer releases.
        rises from a request caught just before the reset (6 clk_sys periods)
      - 80 ns
    * - rst_sys_n
-     - the bank sees ``sys_reset_hclk`` through its two-flop synchronizer and drops ``req`` within two hclk cycles,
-       before the clk_sys request synchronizer leaves reset
-     - 80 ns
+     - the bank sees ``sys_reset_hclk`` through its two-flop synchronizer and drops ``req`` at the next hclk edge,
+       the third after the assertion, before the clk_sys request synchronizer leaves reset
+     - 120 ns
    * - rst_ro_n
      - both sides of the queue and of the pointer crossings are reset asynchronously, nothing to settle
      - none
 
-The longest need is 80 ns, and 160 ns doubles it. The testbench applies each reset at exactly 160 ns.
+The longest need is 120 ns, and 160 ns leaves one hclk period (40 ns) of margin. The testbench applies each reset at
+exactly 160 ns.
 
 Clock-domain crossings
 ======================
@@ -1294,4 +1295,4 @@ Sizes and margins
      - 3.3 ns below the clk_sys period
    * - reset length
      - 160 ns
-     - twice the 80 ns needed
+     - 40 ns over the 120 ns needed
