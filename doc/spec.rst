@@ -360,9 +360,13 @@ Readout sequencer
 =================
 
 The sequencer handles events in queue order, one at a time. It sends the event header when it pops the record, then
-for each column 0 to 7 a column header followed by the column's hits, and then a trailer with ``ro_last`` high. Words
-pass through an 8-word output buffer, and a word enters the read pipeline only when a place in the buffer is
-reserved for it. Word formats and an example are given in the interface specification, section Readout port.
+for each column 0 to 7 a column header followed by the column's hits, and then a trailer with ``ro_last`` high. The
+next column header, or after column 7 the trailer, is issued in the cycle in which the sequencer sees the column's
+last word issued. With ``ro_ready`` high the words from the first column header to the trailer therefore take exactly
+as many clk_ro cycles as there are words, for full and empty events alike. A hit skipped at its second read adds an
+empty cycle. Words pass through an 8-word output buffer, and a word enters the read pipeline only when a place in the
+buffer is reserved for it. Word formats and an example are given in the interface specification, section Readout
+port.
 
 Search
 ------
