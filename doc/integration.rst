@@ -218,7 +218,11 @@ Scan test
 
 All functional clocks keep running during test. ``test_mode`` must be low during the first reset after power-up,
 because the controllers take their reset only in functional mode and their latches have no reset. The reset synchronizers are bypassed in test mode, so the three
-reset pins drive the domain resets directly. They must be high during shift and may be pulsed by capture patterns.
+reset pins drive the domain resets directly. They must be high during shift. A capture pattern may pulse a reset
+pin only with scan_clk low and ``scan_en`` still high, after the last shift edge and before ``scan_en`` falls. No
+reset pin may change from the fall of ``scan_en`` to the end of the capture step (the six functional periods and the
+optional scan_clk pulse of the hclk domain), because the reset pins have no hold check in capture. The flops then
+see a reset edge at least two functional periods before the first capture pulse.
 The clock controllers ignore their reset pins while ``test_mode`` is high. ``scan_en`` and ``test_mode`` change only
 while scan_clk is low, and ``scan_en`` only while the clock gates are closed. ``test_mode`` may rise with ``scan_en``
 low or already high. Each controller hands its root to scan_clk only once its gate has closed, so scan_clk must stay
@@ -238,11 +242,12 @@ low until then.
      - with scan_clk low, raise ``scan_en``, then shift each chain at 25 MHz
      - first scan_clk edge at least 40 ns after ``scan_en`` rises
    * - capture
-     - after the last shift edge, hold scan_clk low and lower ``scan_en``. Each controller gives two pulses at its
-       own period, the first at the third or fourth functional edge after ``scan_en`` falls. One scan_clk pulse may
-       then capture the hclk domain.
+     - after the last shift edge, hold scan_clk low, pulse the reset pins that the pattern needs, and lower
+       ``scan_en``. Each controller gives two pulses at its own period, the first at the third or fourth functional
+       edge after ``scan_en`` falls. One scan_clk pulse may then capture the hclk domain.
      - scan_clk low and ``scan_en`` low for at least six periods of each functional clock (96 ns on clk_ro) before
-       any scan_clk pulse or ``scan_en`` change
+       any scan_clk pulse or ``scan_en`` change, and no reset pin change from the fall of ``scan_en`` to the end of
+       the step
    * - unload
      - with scan_clk low, raise ``scan_en`` and shift the chains out while loading the next pattern
      - as in shift
