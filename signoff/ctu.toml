@@ -101,7 +101,7 @@ reason = "reset pins, asserted asynchronously and released through a two-flop re
 scheme = "other"
 from = ["rst_sys_n", "rst_ro_n", "hresetn"]
 modes = ["capture"]
-reason = "test_mode bypasses the reset synchronizers so that the scan pattern drives the resets, and the pattern holds them steady around the capture pulses"
+reason = "test_mode bypasses the reset synchronizers so that the scan pattern drives the resets, and the test sequence allows no reset edge from the fall of scan_en to the end of the capture step (integration notes, section Scan test), so none comes near a capture pulse"
 
 # clock controllers
 [[crossing]]
