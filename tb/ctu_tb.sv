@@ -15,6 +15,8 @@ module ctu_tb;
   localparam int LIVE_MARGIN = 472;
   localparam int OVERRUN_MARGIN = 536;
   localparam int MAX_WAITS = 16;
+  // gate-level runs see hrdata settle a few ns after the edge
+  localparam real HRDATA_SETTLE_NS = 10.0;
 
   localparam int OP_SYNC = 8'h02;
   localparam int OP_ACCEPT = 8'h03;
@@ -267,6 +269,7 @@ module ctu_tb;
     #(3.3 - $realtime);
     forever begin
       hclk = 1'b1;
+      ahb_edge();
       #20.0;
       hclk = 1'b0;
       ahb_drive();
@@ -746,6 +749,21 @@ module ctu_tb;
   function automatic string ahb_name(input int op);
     return $sformatf("%s %03x", ahb_word[op][12] ? "write" : "read", ahb_word[op][11:0]);
   endfunction
+
+  // hrdata may move only just after an hclk edge while a read of this slave is in its data phase
+  realtime hclk_rise = 0.0;
+  bit read_data_phase = 0;
+
+  task automatic ahb_edge();
+    hclk_rise = $realtime;
+    read_data_phase = hresetn && read_phase(data_op);
+  endtask
+
+  always @(hrdata) begin
+    if (hresetn && read_data_phase && $realtime - hclk_rise > HRDATA_SETTLE_NS)
+      fail($sformatf("hrdata changed to %08x %0.1f ns after the hclk edge in the data phase of %s", hrdata,
+                     $realtime - hclk_rise, ahb_name(data_op)));
+  end
 
   task automatic ahb_sample();
     logic [7:0] flags;
