@@ -312,21 +312,48 @@ class Case:
         """A write to another slave on the bus, which holds hready low for the given cycles."""
         return Ahb(addr, write=True, data=waits, mask=data, flags=AHB_OTHER)
 
+    def hclk_after(self, time_ps):
+        return ((time_ps - HCLK_START_PS) // HCLK_PS + 1) * HCLK_PS + HCLK_START_PS
+
+    def address_edge(self, hclk_edge):
+        """The clk_sys edge whose drive puts an idle master's next transfer in the address phase before an hclk edge."""
+        edge = self.first_edge_after(hclk_edge - HCLK_PS // 2 - EDGE_MARGIN_PS)
+        while self.drive_time(edge) > hclk_edge - HCLK_PS // 2 - EDGE_MARGIN_PS:
+            edge -= 1
+        assert self.drive_time(edge) > hclk_edge - 3 * HCLK_PS // 2 + EDGE_MARGIN_PS
+        return edge
+
     def status_after_release(self, pins, transfers=()):
-        """Two STATUS reads with data phases after the first and the second hclk edge after the last reset."""
+        """Two STATUS reads, sampled at the fourth and the fifth hclk edge after the last reset ends."""
         end = self.resets[-1][2]
-        first = ((end - HCLK_START_PS) // HCLK_PS + 1) * HCLK_PS + HCLK_START_PS
+        first = self.hclk_after(end)
         assert first - end > EDGE_MARGIN_PS and end - (first - HCLK_PS) > EDGE_MARGIN_PS, \
             "%s: reset release at %d ps too close to hclk" % (self.name, end)
 
-        # the master takes the read at the hclk falling edge before the first edge
-        edge = self.first_edge_after(first - HCLK_PS // 2 - EDGE_MARGIN_PS)
-        while self.drive_time(edge) > first - HCLK_PS // 2 - EDGE_MARGIN_PS:
-            edge -= 1
-        assert self.drive_time(edge) > first - 3 * HCLK_PS // 2 + EDGE_MARGIN_PS
+        # the flag's own release and the bank's synchronizer take four edges
+        edge = self.address_edge(first + 2 * HCLK_PS)
         expect = (1 if pins & PIN_SYS else 0) | (2 if pins & (PIN_SYS | PIN_RO) else 0)
         reads = [self.read(ADDR_STATUS, expect, 0x3), self.read(ADDR_STATUS, 0x0, 0x3)]
         return self.ahb(edge, reads + list(transfers))
+
+    def status_across_reset(self, edge, pins, expects):
+        """STATUS reads back to back from an idle bus, with a reset pin falling 20 to 30 ns into the first data phase.
+
+        The reset lasts the minimum length, and its edges stay clear of clk_sys and hclk. Returns the first clk_sys
+        edge after the release."""
+        start = self.hclk_after(self.drive_time(edge) + HCLK_PS)
+        edge = self.address_edge(start)
+        assert edge >= self.ahb_free, "%s: bus busy at %d" % (self.name, edge)
+        for fall in (25000, 22500, 27500, 20500, 29500):
+            low = start + fall
+            phase = (low + RESET_MIN_PS - HCLK_START_PS) % HCLK_PS
+            if self.clear_of_edges(low) and self.clear_of_edges(low + RESET_MIN_PS) \
+                    and EDGE_MARGIN_PS < phase < HCLK_PS - EDGE_MARGIN_PS:
+                break
+        else:
+            raise AssertionError("%s: no reset placement" % self.name)
+        self.ahb(edge, [self.read(ADDR_STATUS, value, mask) for value, mask in expects], settle=False)
+        return self.reset(edge, pins, low - self.drive_time(edge))
 
     def ahb(self, edge, transfers, idle_check=True, settle=True):
         start = max(edge, self.ahb_free)
@@ -815,9 +842,8 @@ def reset_sys():
         case.accept(accept)
     edge = max(edge, sync + 400)
 
-    # clk_sys reset mid-traffic
-    case.ahb(sync + 500, [case.read(ADDR_STATUS, 0x3, 0x3)])
-    release = case.reset_near(sync + 500, PIN_SYS, 2000)
+    # clk_sys reset mid-traffic, inside a STATUS read, whose bits rise from the second hclk edge
+    release = case.status_across_reset(sync + 500, PIN_SYS, [(0x4, 0x7), (0x0, 0x3), (0x3, 0x3)])
     first_hit = release + 3
     case.accept(release + 1)
     case.hit(first_hit - 1, 5, hit_word(9, 100, 1, 20))
@@ -855,8 +881,7 @@ def reset_ro():
     case.status_override[6] = NEVER_COMPLETE
     case.status_override[7] = NEVER_COMPLETE
 
-    case.ahb(stalled + 60, [case.read(ADDR_STATUS, 0x2, 0x3)])
-    release = case.reset_near(stalled + 60, PIN_RO, 3000)
+    release = case.status_across_reset(stalled + 60, PIN_RO, [(0x4, 0x7), (0x4, 0x7), (0x6, 0x7)])
     case.accept(release - 6)
     case.accept(release + 2)
     case.ready(release, READY_HIGH)
@@ -885,7 +910,8 @@ def reset_ahb():
     hclk_edge = ((case.edge_time(edge + 7) - 3300) // HCLK_PS + 6) * HCLK_PS + 3300
     release = case.reset_at(hclk_edge + 2000 - RESET_MIN_PS, PIN_AHB, settle=False)
     ignored = Ahb(ADDR_THRESHOLD, write=True, data=99, effect=False)
-    case.ahb(release - 2, [ignored, Ahb(0, trans=0), case.read(ADDR_WIDTH), case.read(ADDR_THRESHOLD)])
+    case.ahb(release - 2, [ignored, Ahb(0, trans=0), case.read(ADDR_STATUS, 0x3, 0x3),
+                           case.read(ADDR_STATUS, 0x0, 0x3), case.read(ADDR_WIDTH), case.read(ADDR_THRESHOLD)])
     edge = cluster_set(case, release + 90, [6, 8, 7, 8])
     case.accept(edge - 10)
     edge = case.counters(edge + 200, ["triggers", "dropped", "late"]) + 10
