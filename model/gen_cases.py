@@ -31,6 +31,7 @@ OP_MEASURE_STOP = 0x0B
 OP_PRINT_LATENCY = 0x0C
 OP_TEST = 0x0D
 OP_CAPTURE_CHECK = 0x0E
+OP_RATE_CHECK = 0x0F
 OP_HIT = 0x10
 OP_END = 0xFF
 
@@ -1033,8 +1034,29 @@ def overrun():
 
     # a normal event after the stall
     case.accept(edge + length - 100)
-    drain_and_count(case, edge + length, 600)
+    edge = readout_rate(case, edge + length + 100)
+    drain_and_count(case, edge, 300)
     return case
+
+
+def readout_rate(case, edge):
+    """A full and an empty event on an idle link, each checked for one word per clk_ro cycle."""
+    case.ready(edge, READY_HIGH)
+    writes = [case.write(ADDR_THRESHOLD, 255), case.write(ADDR_LATENCY, 60), case.write(ADDR_RO_LENGTH, 3)]
+    sync = case.ahb(edge, writes) + 10
+    case.sync(sync)
+
+    # every column at full rate and on time, with the window well inside the run
+    start = sync + 10
+    case.fill(start, 200, seed=46)
+    case.accept(start + 150)
+    case.add(start + 150, OP_RATE_CHECK, 1)
+
+    # no hit in the window
+    accept = start + 200 + 60 + 20
+    case.accept(accept)
+    case.add(accept, OP_RATE_CHECK, 1)
+    return accept + 100
 
 
 def later_turn(case, accept, latency, length, columns, search):

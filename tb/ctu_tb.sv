@@ -31,6 +31,7 @@ module ctu_tb;
   localparam int OP_PRINT_LATENCY = 8'h0C;
   localparam int OP_TEST = 8'h0D;
   localparam int OP_CAPTURE_CHECK = 8'h0E;
+  localparam int OP_RATE_CHECK = 8'h0F;
   localparam int OP_END = 8'hFF;
 
   localparam int READY_HIGH = 0;
@@ -411,6 +412,10 @@ module ctu_tb;
                              capture_requests, stim[stim_pos+1]));
             stim_pos += 2;
           end
+          OP_RATE_CHECK: begin
+            rate_events += int'(stim[stim_pos+1]);
+            stim_pos += 2;
+          end
           OP_END: begin
             end_edge = edge_index;
             stim_pos += 1;
@@ -556,6 +561,7 @@ module ctu_tb;
     end else if (ro_valid && ro_ready) begin
       if ($isunknown(ro_data) || $isunknown(ro_last)) fail("readout word unknown");
       receive(ro_data, ro_last);
+      rate_word(ro_data);
       idle_data = ro_data;
       idle_last = ro_last;
     end
@@ -564,6 +570,33 @@ module ctu_tb;
     previous_data = ro_data;
     previous_last = ro_last;
     ro_reset_seen = 0;
+    ro_cycle++;
+  endtask
+
+  // armed events must move one word per clk_ro cycle from the first column header to the trailer
+  int rate_events = 0;
+  int ro_cycle = 0;
+  int rate_first = -1;
+  int rate_words = 0;
+
+  task automatic rate_word(input logic [31:0] word);
+    if (rate_events == 0) return;
+    if (word[31:30] == 2'b10) rate_first = -1;
+    if (word[31:30] == 2'b11 && word[29:27] == 3'd0) begin
+      rate_first = ro_cycle;
+      rate_words = 0;
+    end
+    if (rate_first < 0) return;
+    rate_words++;
+    if (word[31:30] == 2'b01) begin
+      if (ro_cycle - rate_first + 1 != rate_words)
+        fail($sformatf("trailer %08x: %0d words from the first column header took %0d clk_ro cycles", word,
+                       rate_words, ro_cycle - rate_first + 1));
+      $display("event %03x streamed %0d words in %0d clk_ro cycles", word[9:0], rate_words,
+               ro_cycle - rate_first + 1);
+      rate_first = -1;
+      rate_events--;
+    end
   endtask
 
   int cursor = 0;
@@ -860,6 +893,7 @@ module ctu_tb;
         fail($sformatf("event %0d (record %0d) never completed", event_word(i, 27), i));
     end
     if (ahb_busy()) fail("AHB transfers still running at the end");
+    if (rate_events > 0) fail($sformatf("%0d events armed for the readout rate never streamed", rate_events));
 
     if (measure_cycles > 0)
       $display("FIGURE hits_per_cycle %0.3f", real'(measure_hits) / real'(measure_cycles));
