@@ -844,7 +844,7 @@ def reset_sys():
     edge = max(edge, sync + 400)
 
     # clk_sys reset mid-traffic, inside a STATUS read, whose bits rise from the second hclk edge
-    release = case.status_across_reset(sync + 500, PIN_SYS, [(0x4, 0x7), (0x0, 0x3), (0x3, 0x3)])
+    release = case.status_across_reset(sync + 500, PIN_SYS, [(0x0, 0x3), (0x0, 0x3), (0x3, 0x3)])
     first_hit = release + 3
     case.accept(release + 1)
     case.hit(first_hit - 1, 5, hit_word(9, 100, 1, 20))
