@@ -103,6 +103,7 @@ own-checks: views
 	run floorplan env CHECK_ODB=$(RESULTS)/$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl; \
 	run pin_order $(MAKE) check-pin-order PIN_ODB=$(RESULTS)/$(FINAL).odb; \
 	run clock_tree $(MAKE) check-clock-tree FINAL=$(FINAL); \
+	run test_pins $(MAKE) check-test-pins FINAL=$(FINAL); \
 	run views $(MAKE) check-views FINAL=$(FINAL); \
 	run views_negative $(MAKE) check-views-negative FINAL=$(FINAL); \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; echo "own-checks: PASS"
