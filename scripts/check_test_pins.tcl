@@ -118,13 +118,16 @@ proc paths_from {port pins side} {
   return [list $found $crowded $untimed]
 }
 
-proc endpoint_kind {pin role bypass} {
+proc endpoint_kind {pin figures} {
   set cell [get_property [get_cells -of_objects [get_pins $pin]] ref_name]
   if {[get_property [get_pins $pin] lib_pin_name] eq "SCE"} {
     return [expr {[string match *sdlclkp* $cell] ? "clock gate SCE" : "scan flop SCE"}]
   }
-  if {$role in {recovery removal} && $bypass} {
+  if {[dict get $figures role] in {recovery removal} && [dict get $figures bypass]} {
     return "reset through bypass mux"
+  }
+  if {[regexp {__dlx} $cell]} {
+    return "latch D"
   }
   return other
 }
@@ -177,14 +180,15 @@ foreach port $ports {
     }
     array unset kinds
     dict for {pin figures} $found {
-      lappend kinds([endpoint_kind $pin [dict get $figures role] [dict get $figures bypass]]) [list [dict get $figures slack] $pin]
+      lappend kinds([endpoint_kind $pin $figures]) [list [dict get $figures slack] $pin]
     }
     foreach kind [lsort [array names kinds]] {
       set ranked [lsort -real -index 0 $kinds($kind)]
       lassign [lindex $ranked 0] worst worst_pin
       puts [format "%-26s %-9s %-9s %-26s %9d %9.3f  %s" $label $port $check $kind [llength $ranked] $worst $worst_pin]
-      if {$kind eq "other"} {
-        puts "  other endpoints: [join [lmap item [lrange $ranked 0 3] {lindex $item 1}] {, }]"
+      # a latch that takes its data while transparent borrows the time and shows a slack of 0
+      if {$kind in {other "latch D"}} {
+        puts "  $kind endpoints: [join [lmap item [lrange $ranked 0 3] {lindex $item 1}] {, }]"
       }
       if {$worst < 0} {
         fault [format "%s %s slack %.3f ns at %s (%s)" $port $check $worst $worst_pin $kind]
@@ -208,6 +212,8 @@ dict set reasons "controller reset" "clock groups: test_mode masks the controlle
   its functional clock. test_mode is low through the first reset after power-up and the reset pins are high\
   through shift (integration notes, Scan test), so test_mode rises with the resets released and its edge changes\
   nothing, and at exit it can only assert the reset, which needs no timing."
+dict set reasons "antenna diode" "no check: an antenna diode has no timing arc or check, and its load is in the\
+  delays to the pins beside it."
 dict set reasons "controller mux select" "no check: OpenSTA sets no timing check on a clock mux select. The test\
   pins change only while scan_clk is low, and the select rises only through the controller latch once the\
   functional gate has closed (integration notes, Scan test), which the clock controller pulse simulation covers\
@@ -248,7 +254,9 @@ foreach port $ports {
   foreach pin [lsort -unique [concat $missed($port,max) $missed($port,min)]] {
     set clocks [capture_clocks_of $pin]
     set name [get_property [get_pins $pin] lib_pin_name]
-    if {"scan_clk" in $clocks || ![llength $clocks]} {
+    if {[string match *__diode_* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
+      dict lappend groups "antenna diode" $pin
+    } elseif {"scan_clk" in $clocks || ![llength $clocks]} {
       dict lappend groups unexplained $pin
     } elseif {$name eq "D" && [string match u_clocks/u_clkctl_*/u_${port}_sync/stage1* $pin]} {
       dict lappend groups "$port synchronizer" $pin
@@ -270,7 +278,7 @@ foreach port $ports {
       fault "$port: [llength $pins] endpoints untimed without a known reason, first [join [lrange $pins 0 2] {, }]"
       continue
     }
-    puts "$label $port untimed: [llength $pins] pins, $group (first [lindex $pins 0])"
+    puts "$label $port untimed, $group: [llength $pins] (first [lindex $pins 0])"
     puts "  [dict get $reasons $group]"
   }
 }
