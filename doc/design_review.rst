@@ -11,7 +11,8 @@ changed floorplan, constraints and clock controller, read against the requiremen
 to R23 those of a review of the rewritten section Clock tree after the tree stage of run r11, and rows R24 to R34
 those of a review of the rib tree and its insertion floor, read against the requirements after the first trials of
 run r28 and before runs r29 and r30 reached the tree stage. Rows T1 and T2 are the causes of run r31's global-route
-overflow, found by tracing its congested tiles to their nets. Bench runs are named by their ``+test`` argument.
+overflow, found by tracing its congested tiles to their nets. Rows E1 to E4 are faults in the RTL, the constraints
+and the build found by reading them against the specification and the limits after run r36. Bench runs are named by their ``+test`` argument.
 
 All twelve bench runs (workload, clusters, skew, wrap, config, stale, reset_sys, reset_ro, reset_ahb, resets_min,
 overrun and collision) pass on the RTL at commit ab05161 under
@@ -413,9 +414,11 @@ The power and IR run is not yet run.
      - In capture the reset pins' hold exception covers scan_clk too, and the integration notes give no timing for
        reset edges in capture.
      - low
-     - None yet. The pattern holds the resets steady around the capture pulses, as the reason says.
-     - sign-off removal and recovery in capture on run r11
-     - open
+     - The test sequence allows a reset edge in capture only with scan_clk low and ``scan_en`` high, before
+       ``scan_en`` falls, and none from that fall to the end of the capture step (integration notes, Scan test),
+       which is the reason that the constraints and the capture crossing entry give.
+     - reading of the integration notes and the constraints; no pattern is simulated against the rule
+     - changed
    * - R9
      - The move of clk_sys to the west edge was not carried into the integration notes, the interface
        specification, the section Clock tree or the generated pin table.
@@ -706,4 +709,37 @@ The power and IR run is not yet run.
      - The top edges stand on a multiple of 6.9 um (section Macro field), and scripts/check_floorplan.tcl holds
        them there.
      - global route of run r35: 0 overflow; detailed route of run r35: 0 violations
+     - changed
+   * - E1
+     - With ``ro_ready`` high the readout left one idle clk_ro cycle after each column's hits and before the
+       trailer, since the sequencer only changed state in the cycle in which it saw the column's last hit issued.
+       A full event of 41 words took 49 cycles and an empty one 17 cycles for 9 words.
+     - moderate
+     - The next column header, or after column 7 the trailer, is issued in that cycle with its column number in
+       the word pipeline (section Readout sequencer).
+     - overrun (armed rate check: 41 words in 41 cycles, 9 in 9; fails on the previous RTL)
+     - changed
+   * - E2
+     - STATUS[0] and STATUS[1] reached ``hrdata`` from reset flags that the pins clear asynchronously, so a read
+       whose data phase held a reset pin's fall could see the bit change inside the master's setup window.
+     - moderate
+     - Both bits are read through two-flop hclk synchronizers (interface specification, Register map).
+     - reset_sys and reset_ro (hrdata monitor, reset pin falling 25 ns into a STATUS data phase; fails on the
+       previous RTL), resets_min and reset_ahb (edge counts)
+     - changed
+   * - E3
+     - ``make signoff`` discarded the own checks' status, so a layout whose own clock tree check failed passed
+       the target on SIGNOFF PASS alone (run r27).
+     - moderate
+     - The own checks run beside sign-off and the target fails if either fails.
+     - ``make signoff`` of run r37
+     - changed
+   * - E4
+     - Every sign-off mode holds ``scan_en`` and ``test_mode`` by case analysis at the ports, so no path from
+       either pin is timed and their 12 ns budget constrains nothing. The fall of ``scan_en`` must also reach every
+       scan enable before the first capture pulse.
+     - moderate
+     - The flow constraints leave both pins free with their budget, and an own check times them on the final
+       layout at ss, tt and ff, with a capture bound on ``scan_en``. The sign-off modes are unchanged.
+     - scripts/check_test_pins.tcl on run r37
      - changed
