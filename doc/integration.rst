@@ -204,7 +204,11 @@ timing of the hand-off views, are listed below.
      - 5.542
      - none
 
-The scan ports and the test pins are timed in shift only, against scan_clk, and meet their 12 ns budgets there.
+The scan ports are timed in shift, against scan_clk, and meet their 12 ns budget there. ``scan_en`` and ``test_mode``
+are held by case analysis in every sign-off mode and are timed with both pins free by the own test pin check of the
+final layout. On run r37's layout they meet their budget at ss, tt and ff, with the least setup slack (+0.039 ns)
+at the controllers' scan_clk latches at ss, and the fall of ``scan_en`` reaches every scan enable within 6.84 ns,
+against a bound of 26.36 ns derived from the first clk_sys capture pulse.
 
 Power
 =====

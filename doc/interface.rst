@@ -141,7 +141,7 @@ The edge, layer and position of every pin are listed in the generated document P
      - ``scan_en``, ``test_mode``
      - in
      - 1, 1
-     - scan_clk in shift, held by case analysis in func and capture
+     - scan_clk in shift, held by case analysis in every sign-off mode and timed on the layout with the pins free
      - input 12 ns in shift
    * - south
      - ``scan_in``

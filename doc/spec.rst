@@ -752,7 +752,10 @@ The whole block takes a transition limit of 0.5 ns. The macro view limits ``addr
 inputs.
 
 The scan ports have their 12 ns budget in shift only, against scan_clk. In func and capture they are static test
-pins. ``scan_en`` and ``test_mode`` are held by case analysis there, and a false path from ``scan_in`` and to
+pins. ``scan_en`` and ``test_mode`` are held by case analysis in all three sign-off modes, so sign-off times no path
+from them. The flow constraints leave both free with their budget, and an own check times them on the final layout
+at every corner (scripts/check_test_pins.tcl), with a bound on the fall of ``scan_en`` before the first capture
+pulse. In func and capture a false path from ``scan_in`` and to
 ``scan_out`` removes the chain ends from timing: with ``scan_en`` low every scan flop takes its functional input, so
 ``scan_in`` reaches no flop, and ``scan_out`` carries a chain tail that is sampled only in shift. scan_clk is defined
 in func as well, where it clocks only the two controller latches ``u_scan_ready`` (section Clock controllers). In
@@ -1220,14 +1223,17 @@ Insertion and skew
      - 2.945 to 3.160 ns, 0.215 ns
      - global route estimate 3.194 to 3.612 ns (0.418 ns) and 2.695 to 3.472 ns (0.777 ns); routed and
        extracted 3.441 to 4.243 ns (0.802 ns) and 2.949 to 4.172 ns (1.223 ns)
+   * - r37, a row for each group of leaves, balanced on a global route (this flow)
+     - 3.761 to 4.074 ns, 0.313 ns
+     - 2.997 to 3.715 ns, 0.718 ns
+     - routed and extracted 3.728 to 4.174 ns (0.446 ns) and 3.053 to 3.530 ns (0.477 ns)
 
-On the tree stage's estimate the rib tree meets the skew limit on both domains and the insertion limit on clk_ro.
-clk_sys stays about 0.2 ns over 3.5 ns and over its floor with the wire as routed, which is the cost of whole
-stages and of the balance window. On the global route's estimate of run r31 the clk_ro skew grows to 0.777 ns,
-because the ribs that run from the row in the middle write channel to the read-data registers of the read channels
-must pass the rings of rows 1 and 2, which block the routing layers, and the global route takes them around.
-Routed, run r31's trees miss both limits on both domains at ss. The rib tree's rows must therefore follow the
-channels in which the registers stand before it is taken further. The spacing rule that would have brought the floor to about 3.0 ns (section
+Run r37's estimate comes from the tree stage's global route. Routed and extracted, its trees meet the skew limit on
+both domains at ss, tt and ff, and miss the insertion limit at ss, clk_sys by 0.674 ns and clk_ro by 0.030 ns. The
+balance pads of clk_sys and two clk_ro ribs end over the 0.5 ns slew limit (0.618 and 0.818 ns at ss). In run r31
+the ribs ran from a single row in the middle write channel to the read-data registers of the read channels, past
+the rings of rows 1 and 2, and the routed trees missed both limits on both domains, which is why each group of
+leaves has its own row. The spacing rule that would have brought the floor to about 3.0 ns (section
 Insertion floor) was tried in run r29 on 150 start, hub, root and rib nets. The global router could not remove
 the overflow of the channels with those nets at double pitch, and in each round of extra iterations it dropped the
 rule from one more net (GRT-0273, ten nets in 45 minutes) and started again, so the run was stopped and the rule
