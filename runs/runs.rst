@@ -356,6 +356,16 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - 0
      - 0 router violations; 91 antenna nets
      - not read
+   * - r37 readout rate and STATUS synchronizers
+     - a8b12f3
+     - clean checkout of 63d7e1c, sign-off at a73034f: **SIGNOFF FAIL**, 26 passed (slack, electrical, antenna, drc,
+       record failed)
+     - sign-off: -0.425 setup, -1.275 recovery in capture
+     - not read
+     - sign-off: +0.013
+     - 0
+     - 0 router violations, 1 npc.2 at sign-off; 1 antenna net; skew 0.446 and 0.477 ns at ss
+     - 811,147 logic
 
 Three reports read run r10's final layout and sign-off folder without changing them: the hand-off views read back
 through LEF and Liberty (r10_views_readback.rst), the growth of cell area by class (r10_area_account.rst), and the
