@@ -95,6 +95,10 @@ Sign-off
    * - record
      - against run r27's figures: cell area, excepted endpoints, power, setup slack and wire length differ
 
+A second run, ``signoff run signoff/ctu.toml -j 8 -D final=7_eco --record`` at a73034f, gave the same result on
+every other check and wrote the figures of this layout to runs/signoff.csv (setup slack -1.275 ns, the capture
+recovery miss, hold +0.013 ns, cell area 811,372 um2, 120.9 mW).
+
 LVS, routing, clocks (scan_clk port skew in shift 0.543 ns), equivalence, bench (18 of 18), gate-level simulation
 (24 of 24), coverage, mutants, crossings, power (120.9 mW on the workload at tt) and IR drop (0.23%) passed.
 

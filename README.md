@@ -16,66 +16,66 @@ each finding with the test or run that covers it. The [runs](runs/runs.rst) tabl
 
 ## Status
 
-The signed-off layout is run r27's: `signoff run signoff/ctu.toml --record` on it ends **SIGNOFF PASS** with 30
-checks passed ([record](runs/r26_r27_closure7.rst)), among them slack in every mode and corner, electrical,
-clocks, DRC, LVS, antenna, equivalence, gate-level simulation, crossings, placement, routing, power and IR drop.
-It was built by the flow of commit d016530 (RTL fe960be): run r16's stages up to the ECO round from a clean
-checkout ([record](runs/r16_time_counter.rst)), then three closure rounds, two slew rounds, a clock ECO and a
-seventh closure round, each on a copy of the previous build folder (records of runs
-[r18](runs/r18_closure_rounds.rst), [r20](runs/r20_sizing_round.rst), [r23](runs/r23_slew_rounds.rst),
-[r25](runs/r24_r25_clock_eco.rst) and [r27](runs/r26_r27_closure7.rst)). That chain is rebuilt from commit
-d016530. runs/signoff.csv holds run r27's figures, and the table below gives them.
+No layout is signed off. A layout counts as signed off when `signoff run signoff/ctu.toml` ends SIGNOFF PASS on it
+and every own script passes, which `make signoff` now requires of its exit status.
 
-The flow of this commit is being reworked for release 1.1 and has not been signed off. Its tree stage gives each
-channel of the macro field its own row and balances the trees on a global route; the global route stage repairs on
-its own parasitics and repairs hold once. Run r35 (commit 20ca866, from a clean checkout with `make signoff`) routed
-with 0 global-route overflow and 0 router violations, met the skew limit on both domains at ss, tt and ff (0.455 and
-0.466 ns at ss) and clk_ro's insertion limit (3.468 ns), and passed sign-off's clocks, DRC, LVS and antenna, but
-ended **SIGNOFF FAIL** on slack (setup -2.311 ns) and electrical, since its repairs before routing saw only the
-placement estimate. The global route repairs of commit e0c5fd0 took a layout of that tree into the ECO stage at
--0.150 ns instead of -2.142 ns (trial r36, not signed off). Records: [r32 to r36](runs/r32_r36_channel_rows.rst).
-The figures of this README's table come from run r27 unless a row names another run.
+The present RTL (commit a8b12f3) was laid out in run r37 ([record](runs/r37_readout_status.rst)): `make signoff
+THREADS=8` from a clean checkout of 63d7e1c into an empty build folder, with the sign-off part run again at commit
+a73034f, whose bench cases expect the synchronized STATUS bits (no stage input differs). The layout took 2 h 6 min and
+the own checks and sign-off 34 min. Sign-off ends **SIGNOFF FAIL** with 26 checks passed. It fails on slack (setup
+-0.425 ns on 14 endpoints, recovery -1.275 ns in capture on 155 endpoints, both at ss), electrical (765 slew pins
+at ss, 1 capacitance pin), antenna (1 net), DRC (1 npc.2 spacing) and record, which compared it with run r27's
+figures. A second sign-off run with `--record` gave the same verdict on every other check and wrote run r37's
+figures to runs/signoff.csv. Of the own scripts, the clock tree check fails on insertion and tree slew, and all others pass. The
+figures of the table below come from run r37 unless a row names another run.
 
-| target | limit | measured, run r27 |
+Run r27 (commit d016530, RTL fe960be) ends SIGNOFF PASS with 30 checks ([record](runs/r26_r27_closure7.rst)), but its
+own clock tree check fails (clk_sys insertion 5.099 ns, skew 1.454 ns at ss), so it is not signed off either. Its
+RTL also has the readout's idle cycle after each column and the unsynchronized STATUS bits (design review, rows E1
+and E2). Its chain of closure rounds is rebuilt from commit d016530.
+
+| target | limit | measured, run r37 |
 |---|---|---|
 | throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 |
-| trigger latency, min and max | at most 19, constant | 18 and 18 (per bench run: run r14's [table](runs/r14_release.rst)) |
+| trigger latency, min and max | at most 19, constant | 18 and 18 |
+| readout rate, ro_ready high | one word per clk_ro cycle | 41 words in 41 cycles (full event), 9 in 9 (empty event), bench case overrun |
 | bench runs, RTL and gate level | all pass | 18 of 18 items, gate level 24 of 24 |
 | mutants, all modules | 26 of 30 | 30 of 30 |
 | mutants, control logic | 14 of 20 | 19 of 20 (the survivor cannot be told apart at the ports, review row M2) |
 | coverage, lines and branches | 90% | 99.7% and 99.7% |
 | clock controller pulses, every mode transition | two full pulses, none under 45% | 50% narrowest, 2 pulses per request, on the RTL, the controller netlist and the final netlist |
-| cells | at most 74,000 | 42,823 synthesized; 66,285 placed, cell area 785,774 um2 |
-| die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.96%) |
-| global route | no overflow | 104 (run r16's global route stage) |
-| detailed route, DRC, LVS | clean | DRC and LVS pass, sign-off counts 0 router violations, and each later round's route ended at 0; `scripts/route_drc.tcl` in a fresh session reads 68 (34 metal spacing, 34 non-sufficient metal overlap), all on li1 between a cell pin and the router's own via pad on the same net, where the pin's rectangles meet; the foundry deck checks the merged shapes and finds none |
-| antenna | clean | pass (0 nets) |
-| setup, hold, removal, recovery in every mode, ss to ff | met | met in every mode and corner: setup +0.075 ns at ss (func and capture), hold +0.049 ns at ff, removal and recovery met |
-| electrical limits | none over | 0 slew pins at ss, tt and ff; capacitance 0 (run r25: 24, 3 and 2 slew pins; run r20: 255, 5 and 0) |
-| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.645 to 5.099 ns, skew 1.454 ns; clock tree slew at most 0.482 ns. Run r35 (this flow, not signed off): 3.608 to 4.062 ns, skew 0.455 ns; tt 0.292 ns, ff 0.181 ns |
-| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.404 to 3.834 ns, skew 0.430 ns. Run r35: 3.001 to 3.468 ns, skew 0.466 ns; tt 0.265 ns, ff 0.187 ns |
-| sign-off `clocks` | pass | pass; scan_clk port skew in shift at ss 0.784 ns (run r25: 1.012 ns; run r23: 1.2136 ns) |
-| power on the workload, static IR drop | reported; 3% | 114.5 mW; 0.23% |
-| hand-off views read back | model within 50 ps of flat | LEF and Liberty link; model within 27 ps of flat at ss, 14 ps at tt, 5 ps at ff (run r26's views, the same database) |
+| cells | at most 74,000 | 42,895 synthesized; cell area 811,370 um2 |
+| die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.98%) |
+| global route | no overflow | 0 |
+| detailed route, DRC, LVS | clean | LVS passes and sign-off counts 0 router violations, but DRC finds 1 npc.2 spacing at (172.58, 812.02) um; `scripts/route_drc.tcl` in a fresh session reads 60 (29 metal spacing, 31 non-sufficient metal overlap), not traced on this layout (run r27's 68 were li1 overlaps of a cell pin and the router's via pad on the same net) |
+| antenna | clean | 1 net (`net15796`, ratio 426 against 400) |
+| setup, hold, removal, recovery in every mode, ss to ff | met | setup -0.425 ns at ss in func and capture (`now[0]_reg` to `gate_enable[5]_reg`), recovery -1.275 ns at ss in capture (`rst_ro_n` behind a clkbuf_2 repeater at 1.889 ns slew); hold +0.013 ns at ff; met at tt and ff |
+| electrical limits | none over | 765 slew pins at ss, 51 at tt, 5 at ff (worst 1.942 ns); 1 capacitance pin |
+| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.728 to 4.174 ns, skew 0.446 ns; tt 0.253 ns, ff 0.167 ns; tree slew 0.618 ns at 31 pins |
+| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.053 to 3.530 ns, skew 0.477 ns; tt 0.265 ns, ff 0.155 ns; tree slew 0.818 ns at 34 pins |
+| sign-off `clocks` | pass | pass; scan_clk port skew in shift at ss 0.543 ns |
+| scan_en and test_mode (own check, pins free) | 12 ns in shift; scan_en fall before the first capture pulse | met at ss, tt and ff; least setup +0.039 ns (scan_en to the controller latches at ss), least hold +0.166 ns; scan_en reaches every scan enable within 6.84 ns of the 26.36 ns capture bound |
+| power on the workload, static IR drop | reported; 3% | 120.9 mW; 0.23% |
+| hand-off views read back | model within 50 ps of flat | pass at ss, tt and ff (855 port slacks) |
 | scan shift, four-state reset, floorplan, pin table | pass | pass |
 
-Closed: specification and review table, reference model, full-size RTL with the controller fix of row D13 and the
-time counter of fe960be, self-checking testbench with twelve runs, mutants, coverage and the pulse simulation over
-every mode transition, constraints for func, shift and capture under the locked limits, the fixed outline, the
-floorplan with the read-data registers beside the rings, the ECO round with its antenna rounds, the hand-off views
-with their readback check, the committed pin table (checked in CI), the area account, the latency tables,
-release 1.0, and run r27's signed-off layout.
+Closed: specification and review table, reference model, full-size RTL with the controller fix of row D13, the
+time counter of fe960be, the trigger transport register of 20ca866 and the readout and STATUS repairs of a8b12f3,
+self-checking testbench with twelve runs, mutants, coverage and the pulse simulation over every mode transition,
+constraints for func, shift and capture under the locked limits, the fixed outline, the floorplan with the
+read-data registers beside the rings, a global route without overflow, clock skew within 0.6 ns on both domains at
+every corner, the ECO stage with its antenna rounds, the hand-off views with their readback check, the committed pin
+table (checked in CI), the test pin check, the area account, the latency tables and release 1.0.
 
-Open, each with its figure and cause in [signoff/pending](signoff/pending) where it applies:
+Open, each with its figure and cause in the [run r37 record](runs/r37_readout_status.rst) and, where it has a row,
+in [signoff/pending](signoff/pending):
 
-- Clock trees (own check): on run r27's layout, insertion over 3.5 ns on both domains (clk_sys 5.099 ns, clk_ro
-  3.834 ns at ss) and clk_sys skew over 0.6 ns (1.454 ns). Run r35's layout meets skew on both domains at every
-  corner and clk_ro insertion, but clk_sys insertion is 4.062 ns at ss (floor 3.54 ns in the specification) and
-  48 tree pins are over the 0.5 ns slew limit (up to 0.611 ns, not yet traced).
-- Global route overflow: 0 in runs r35 and r36 (row T1 and T2 of the design review); 104 on run r27's chain.
-- Run r35 fails sign-off on slack and electrical. The repairs on the global route (e0c5fd0) have not yet been
-  through the ECO stage and sign-off, and no `make signoff` from a clean checkout has yet ended SIGNOFF PASS within
-  five hours (run r35: about 6.3 hours with other runs on the machine). No release 1.1.
+- Sign-off slack, electrical, antenna and DRC on run r37 (above). The recovery miss and the worst slew share a
+  clkbuf_2 repeater on the joint reset of clk_ro, whose routed wire the ECO stage's repairs did not see. No ECO has
+  been run on run r37's layout.
+- Clock trees (own check): insertion over 3.5 ns at ss on both domains (clk_sys 4.174 ns, floor 3.54 ns in the
+  specification; clk_ro 3.530 ns), and tree slew over 0.5 ns at the clk_sys balance pads and two clk_ro ribs.
+- No release of the present RTL: release 1.0 is run r14's layout of an earlier RTL.
 
 ## Release 1.0
 
@@ -86,7 +86,7 @@ database as the stage's last edit, and the hand-off views, the own checks, the s
 the pending list). The release run ends **SIGNOFF FAIL** with 28 checks passed, among them the comparison with the
 recorded figures, and antenna, slack and electrical failed, since the release bars allow no open item. Release 1.0
 is therefore a hand-off of a layout that is not signed off. Its figures are in its record and in the integration
-notes; runs/signoff.csv now holds run r27's, and no layout of the present RTL has been released.
+notes; runs/signoff.csv now holds run r37's, and no layout of the present RTL has been released.
 
 ## RTL freeze
 
@@ -98,8 +98,11 @@ equivalence proof against the previous freeze, 09298e1, are recorded in [run r15
 20ca866 changes the trigger word's transport register (`rtl/ctu_trig_out.v`), which now loads every cycle with the
 word zeroed between triggers, because its hold sent every word bit across the middle write channel twice and
 overflowed the global route (design review, row T1; [record](runs/r32_r36_channel_rows.rst)). The ports see the
-same words, and the bench, coverage and mutants pass on it. A later RTL change needs a reason from a report, a
-review or a failing test, recorded in runs/.
+same words, and the bench, coverage and mutants pass on it. Commit a8b12f3 changes the readout sequencer
+(`rtl/ctu_readout.v`), which left an idle clk_ro cycle after each column, and the register bank
+(`rtl/ctu_ahb_bank.v`), whose STATUS[0] and STATUS[1] reached `hrdata` without a synchronizer (design review, rows
+E1 and E2; [record](runs/r37_readout_status.rst)). A later RTL change needs a reason from a report, a review or a
+failing test, recorded in runs/.
 
 ## Building and testing
 
@@ -112,10 +115,19 @@ simulation of the placed database, and `signoff run --early` on it.
 
 `make` rebuilds every result of the flow from the committed files into `build/` (synthesis, floorplan, placement,
 clock tree, global and detailed route, fill, GDS, ECO round and the hand-off views), at a pinned thread count
-(`THREADS`, default 8). `make signoff` does that, runs the own checks of the final layout (scan shift, four-state
-reset, controller pulses on the RTL, the controller netlist and the final netlist, floorplan targets, pin table, clock insertion, skew and slew, and the readback of the
-hand-off views against flat timing) and then `signoff run signoff/ctu.toml`; it runs outside CI. Every own check
-runs whatever the others give, and sign-off runs when one of them fails. `signoff run signoff/ctu.toml -D final=6_final`
+(`THREADS`, default 8). `make signoff` does that, then runs the own checks of the final layout (scan shift,
+four-state reset, controller pulses on the RTL, the controller netlist and the final netlist, floorplan targets, pin
+table, clock insertion, skew and slew, the test pins, and the readback of the hand-off views against flat timing)
+beside `signoff run signoff/ctu.toml`; it runs outside CI. Every own check runs whatever the others give, the own
+checks' log is printed after sign-off's, and the target fails if sign-off or any own check fails.
+`make check-test-pins` times `scan_en` and `test_mode` on the final layout at ss, tt and ff with the hand-off
+parasitics and the flow constraints, which leave both pins free with their 12 ns shift budget against scan_clk,
+since every sign-off mode holds them by case analysis and times no path from them. It gives the worst setup and
+hold slack from each pin by endpoint kind, lists each endpoint that the pins reach without a timed path with its
+reason, and holds the delay from the fall of `scan_en` to every scan enable within the time to the first capture
+pulse, derived from the test sequence with the clock arrivals of the same layout. Each session also judges the
+input delay raised to 39 ns and the bounds cut to a hundredth, which must be rejected. `make
+check-test-pins-estimate` runs it on the tree stage's database with the placement estimate. `signoff run signoff/ctu.toml -D final=6_final`
 judges the routed layout before the ECO round (`FINAL=6_final` for the views and own checks). `make
 check-clock-estimate STAGE=cts` (or `grt`) runs the own clock check at every corner and mode on the tree stage's
 or the global route's own estimate. `scripts/clock_floor.py` derives the insertion floor of a clock from the
