@@ -732,7 +732,7 @@ The power and IR run is not yet run.
        the target on SIGNOFF PASS alone (run r27).
      - moderate
      - The own checks run beside sign-off and the target fails if either fails.
-     - ``make signoff`` of run r37
+     - ``make signoff`` of run r37, and once more with a stub sign-off that exits 0: exit 2 on the failed own check
      - changed
    * - E4
      - Every sign-off mode holds ``scan_en`` and ``test_mode`` by case analysis at the ports, so no path from

@@ -133,6 +133,10 @@ and the new test pin check passed. The clock tree check failed:
      - 1.350 to 1.516, 0.167
      - 1.111 to 1.266, 0.155
 
+``make signoff`` exited non-zero on this result. Run once more on the same layout with a stub in place of the
+sign-off command that exits 0 (on the path of that run only), it still exited 2 after the own clock tree check
+failed, so the target's status no longer rests on sign-off alone.
+
 Skew is within 0.6 ns everywhere. Insertion is over 3.5 ns on both domains at ss (clk_ro by 0.030 ns), and the tree
 slew is over 0.5 ns at 31 clk_sys pins (0.618 ns, balance pads ``clk_sys_tree_pad19032`` to ``19036``) and 34 clk_ro
 pins (0.818 ns at ``clk_ro_tree_rib18715`` and ``18716``) at ss, and at 2 clk_ro pins at tt (0.566 ns). On the tree
