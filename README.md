@@ -7,7 +7,7 @@ macros), histograms them in 80 bins of one eighth cycle, finds the leading time 
 trigger word east 18 cycles after its time slice. On a trigger accept it reads the matching hits back out of the
 rings on the 62.5 MHz link clock. An AHB-Lite slave on the north edge holds the configuration.
 
-![signed-off layout of runs r26 and r27: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r26_layout.png)
+![final layout of run r37 (RTL a8b12f3), not signed off: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r37_layout.png)
 
 The [specification](doc/spec.rst) gives the design with its floorplan and clocking, the
 [interface specification](doc/interface.rst) every port and register, the [integration notes](doc/integration.rst)
@@ -67,8 +67,9 @@ read-data registers beside the rings, a global route without overflow, clock ske
 every corner, the ECO stage with its antenna rounds, the hand-off views with their readback check, the committed pin
 table (checked in CI), the test pin check, the area account, the latency tables and release 1.0.
 
-Open, each with its figure and cause in the [run r37 record](runs/r37_readout_status.rst) and, where it has a row,
-in [signoff/pending](signoff/pending):
+Open, each with its figure and cause in the [run r37 record](runs/r37_readout_status.rst). Each miss of run r37's
+layout also has a row with its figure in [signoff/pending](signoff/pending): `ctu:slack`, `ctu:electrical`,
+`ctu:antenna` and `ctu:drc` for sign-off, `clock_insertion` and `clock_tree_slew` for the own clock tree check.
 
 - Sign-off slack, electrical, antenna and DRC on run r37 (above). The recovery miss and the worst slew share a
   clkbuf_2 repeater on the joint reset of clk_ro, whose routed wire the ECO stage's repairs did not see. No ECO has
