@@ -2,9 +2,10 @@
 Matadi-CTU integration notes
 ============================
 
-The figures of these notes are those of release 1.0, the final layout of run r14 (RTL 09298e1). The layout of the
-present RTL (fe960be, final layout of run r27) has not been released; its sign-off and own-check figures are in the
-README and the records of runs r23 to r27, and these notes take them over once a layout of that RTL is released.
+The figures of these notes are those of release 1.0, the final layout of run r14 (RTL 09298e1), unless they name
+another run. The present RTL (a8b12f3) was laid out in run r37, which is not signed off and has not been released;
+its sign-off and own-check figures are in the README and the record of run r37, and these notes take them over
+once a layout of that RTL is released.
 
 Clocks
 ======
@@ -100,7 +101,8 @@ At power-up the following order is used:
 2. Assert rst_sys_n, rst_ro_n and hresetn for at least 160 ns, then release them.
 3. Leave the AHB port idle until the third hclk edge after hresetn rises.
 4. Read ``STATUS`` until bits 0, 1 and 3 are 0. Bit 3 stays high through a reset of clk_sys until the reload
-   after it is done, so this shows that the transfers after the resets are complete.
+   after it is done, so this shows that the transfers after the resets are complete. Bits 0 and 1 read 1 in the
+   first transfer after hresetn rises, whatever the other resets.
 5. Write the configuration and wait for ``STATUS[3]`` to read 0 again.
 6. Send ``time_sync`` on the next system epoch mark. No trigger word is sent before it.
 
@@ -306,8 +308,7 @@ Hand-off views
 ==============
 
 ``make views`` writes the hand-off views of the final layout (``FINAL``, by default the ECO stage's ``7_eco``) into
-``build/ctu/handoff``. The signed-off layout of run r27 is ``14_closure`` of the flow at commit d016530, whose
-``make views`` took that database by default. One OpenROAD session writes the abstract, the netlists and the
+``build/ctu/handoff``. One OpenROAD session writes the abstract, the netlists and the
 constraints, and one session for each corner writes its parasitics and timing model. Every view begins with a comment line that says it
 is generated and from which database. The GDS, which has no comment record, is the final stage's,
 ``build/ctu/7_eco.gds`` by default.
@@ -344,7 +345,7 @@ is generated and from which database. The GDS, which has no comment record, is t
      - the same model with the earliest clock-to-output arcs, for the minimum analysis
    * - constraints
      - ``ctu_func.sdc``, ``ctu_shift.sdc``, ``ctu_capture.sdc`` and the files that they source
-     - copies of the signed-off constraints
+     - copies of the sign-off mode constraints
    * - pin order
      - ``pin_order.txt``
      - the floorplan stage's list in placement order

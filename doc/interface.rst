@@ -520,7 +520,9 @@ Written values are taken from the field's bits of ``hwdata``, and other bits are
 ``STATUS[0]`` and ``STATUS[1]`` are each read through a two-flop hclk synchronizer of their reset flag. ``STATUS[0]``
 reads 1 from the second rising hclk edge after rst_sys_n falls and 0 from the fourth rising hclk edge after it rises
 (the flag's own two-flop release, then the bank's two flops). ``STATUS[1]`` does the same for the joint reset
-(rst_sys_n or rst_ro_n low). ``hrdata`` changes only in step with hclk. ``STATUS[3]`` is high while a transfer is
+(rst_sys_n or rst_ro_n low). hresetn sets both synchronizers, so both bits read 1 in a transfer whose data phase
+ends at the fourth hclk edge after hresetn rises, the first that the bank takes, and follow their flags from the
+next. ``hrdata`` changes only in step with hclk. ``STATUS[3]`` is high while a transfer is
 due, while ``req`` is high, and while the bank still sees ``ack`` high. It stays high through a reset of clk_sys, and
 the reload after it starts at the hclk edge after ``STATUS[0]`` falls, so ``STATUS[3]`` low shows that the active
 configuration equals the readback. ``STATUS[2]`` and the counters come from the status snapshot.

@@ -470,7 +470,8 @@ sees ``sys_reset_hclk`` through its own two-flop synchronizer. From the second h
 completes read-write writes with no wait state and no transfer, and at the third it cancels a pending request
 without waiting for ``ack``. The reload after the reset delivers them and starts at the hclk edge after the
 synchronizer passes the fall of the flag. ``STATUS[0]`` reads the flag through that synchronizer and ``STATUS[1]``
-the other flag through one of its own (interface specification, section Register map).
+the other flag through one of its own. hresetn sets both synchronizers, so both bits read 1 in the first transfer
+after hresetn rises and follow their flags from the next (interface specification, section Register map).
 
 The counters are 16 bits, saturate at 0xFFFF and are kept in clk_sys, where only rst_sys_n clears them. Each
 increment is registered once before the add, so a count lags its event by one cycle. The bank requests a status

@@ -91,8 +91,8 @@ notes; runs/signoff.csv now holds run r37's, and no layout of the present RTL ha
 
 ## RTL freeze
 
-The RTL is frozen at commit fe960be. It differs from the first freeze (16408fc) in the clock controller
-(`rtl/ctu_clock_ctrl.v`), whose root select could cut a functional pulse when test_mode rose with scan_en
+The present RTL is that of commit a8b12f3. The freeze of commit fe960be differs from the first freeze (16408fc) in
+the clock controller (`rtl/ctu_clock_ctrl.v`), whose root select could cut a functional pulse when test_mode rose with scan_en
 already high (design review, row D13; the reason is recorded in [run r11](runs/r11_closure.rst)), and in the time
 counter (`rtl/ctu_time.v`), whose structure caused the two setup misses of run r14's sign-off (the reason and the
 equivalence proof against the previous freeze, 09298e1, are recorded in [run r15](runs/r15_closure.rst)). Commit
