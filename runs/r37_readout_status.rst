@@ -99,6 +99,11 @@ A second run, ``signoff run signoff/ctu.toml -j 8 -D final=7_eco --record`` at a
 every other check and wrote the figures of this layout to runs/signoff.csv (setup slack -1.275 ns, the capture
 recovery miss, hold +0.013 ns, cell area 811,372 um2, 120.9 mW).
 
+A third run on the same layout, ``signoff run signoff/ctu.toml -j 8`` at commit 033ff97, whose signoff/pending holds a
+row for each miss above (``ctu:slack``, ``ctu:electrical``, ``ctu:antenna``, ``ctu:drc``), ended **SIGNOFF OPEN**
+with 27 checks passed. Every failed item is the one in the table above and carries its row, and record passed
+(19 of 19) against the figures of this layout. SIGNOFF OPEN is not a sign-off.
+
 LVS, routing, clocks (scan_clk port skew in shift 0.543 ns), equivalence, bench (18 of 18), gate-level simulation
 (24 of 24), coverage, mutants, crossings, power (120.9 mW on the workload at tt) and IR drop (0.23%) passed.
 

@@ -359,7 +359,7 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
    * - r37 readout rate and STATUS synchronizers
      - a8b12f3
      - clean checkout of 63d7e1c, sign-off at a73034f: **SIGNOFF FAIL**, 26 passed (slack, electrical, antenna, drc,
-       record failed)
+       record failed); at 033ff97, with a pending row for each miss: **SIGNOFF OPEN**, 27 passed
      - sign-off: -0.425 setup, -1.275 recovery in capture
      - not read
      - sign-off: +0.013

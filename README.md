@@ -26,7 +26,10 @@ the own checks and sign-off 34 min. Sign-off ends **SIGNOFF FAIL** with 26 check
 -0.425 ns on 14 endpoints, recovery -1.275 ns in capture on 155 endpoints, both at ss), electrical (765 slew pins
 at ss, 1 capacitance pin), antenna (1 net), DRC (1 npc.2 spacing) and record, which compared it with run r27's
 figures. A second sign-off run with `--record` gave the same verdict on every other check and wrote run r37's
-figures to runs/signoff.csv. Of the own scripts, the clock tree check fails on insertion and tree slew, and all others pass. The
+figures to runs/signoff.csv. With signoff/pending of commit 033ff97, which lists each of these misses with its figure,
+`signoff run signoff/ctu.toml -j 8` on the same layout ends **SIGNOFF OPEN** with 27 checks passed: slack,
+electrical, antenna and DRC fail only under their rows, and record passes against run r37's figures. SIGNOFF OPEN is
+not a sign-off. Of the own scripts, the clock tree check fails on insertion and tree slew, and all others pass. The
 figures of the table below come from run r37 unless a row names another run.
 
 Run r27 (commit d016530, RTL fe960be) ends SIGNOFF PASS with 30 checks ([record](runs/r26_r27_closure7.rst)), but its
