@@ -249,8 +249,8 @@ low until then.
      - first scan_clk edge at least 40 ns after ``scan_en`` rises
    * - capture
      - after the last shift edge, hold scan_clk low, pulse the reset pins that the pattern needs, and lower
-       ``scan_en``. Each controller gives two pulses at its own period, the first at the third or fourth functional
-       edge after ``scan_en`` falls. One scan_clk pulse may then capture the hclk domain.
+       ``scan_en``. Each controller gives two pulses at its own period, the first at the fourth functional
+       edge after ``scan_en`` falls, or at the fifth when the fall meets the first edge. One scan_clk pulse may then capture the hclk domain.
      - scan_clk low and ``scan_en`` low for at least six periods of each functional clock (96 ns on clk_ro) before
        any scan_clk pulse or ``scan_en`` change, and no reset pin change from the fall of ``scan_en`` to the end of
        the step

@@ -553,8 +553,8 @@ A controller sits at the root of clk_sys (``u_clkctl_sys``) and of clk_ro (``u_c
 clock gate (``u_gate``) on the functional clock followed by a mux (``u_mux``) whose other input is scan_clk. The
 functional clock passes exactly one gate and one mux. In func the gate is always open. In capture the gate opens for
 exactly two functional periods after ``scan_en`` falls, as seen through a synchronizer in the functional clock, which
-gives two full-period pulses (launch and capture) per request. The first capture pulse comes at the third or fourth
-functional edge after ``scan_en`` falls. ``test_mode`` reaches the gate enable through a synchronizer in the
+gives two full-period pulses (launch and capture) per request. The first capture pulse comes at the fourth
+functional edge after ``scan_en`` falls, or at the fifth when the fall meets the first edge. ``test_mode`` reaches the gate enable through a synchronizer in the
 functional clock and changes the gate without glitches. The gate's test-enable input is tied to 0.
 
 .. list-table:: Controller state

@@ -321,13 +321,13 @@ foreach {clock controller} {clk_sys u_clkctl_sys clk_ro u_clkctl_ro} {
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
-# The integration notes (Scan test, Test sequence) put the first capture pulse at the third or fourth functional
-# edge after scan_en falls. The fall can reach the synchronizer's first stage just ahead of an edge, so the third
-# edge can come two periods after it, and the delay from the port to that flop is left out in its favour. The
-# pulse reaches an endpoint at that edge plus the endpoint's clock arrival, measured from the same source edge
-# as the synchronizer's, so their difference is added. The endpoint's setup time and the limits' setup
-# uncertainty come off. As written the controller opens its gate one edge later (two synchronizer stages,
-# scan_en_last, then the gate latch), and that period stays as margin. The hclk flops capture on a scan_clk
+# The integration notes (Scan test, Test sequence) put the first capture pulse at the fourth functional edge
+# after scan_en falls, or at the fifth when the fall meets the first edge. The bound is taken from the third
+# edge, one period earlier, which is stricter. The fall can reach the synchronizer's first stage just ahead of
+# an edge, so the third edge can come two periods after it, and the delay from the port to that flop is left
+# out in its favour. The pulse reaches an endpoint at that edge plus the endpoint's clock arrival, measured from
+# the same source edge as the synchronizer's, so their difference is added. The endpoint's setup time and the
+# limits' setup uncertainty come off. The hclk flops capture on a scan_clk
 # pulse, which the test sequence holds off for six periods of each functional clock (96 ns on clk_ro) after the
 # fall, and scan_clk at the port counts from the fall itself.
 set bounds {}
