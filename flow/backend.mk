@@ -48,7 +48,7 @@ endef
 # replaced the round's inputs and started it again.
 eco: gds
 	$(call round_parasitics,eco,6_final,$(ECO_PARASITICS))
-	$(call stage,eco,$(RESULTS)/6_final.odb $(ECO_PARASITICS)/ctu_ss_100C_1v60.spef $(ECO_PARASITICS)/ctu_ff_n40C_1v95.spef flow/eco.tcl flow/eco_steps.tcl flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/7_eco.odb,ECO_SPEF_SLOW=$(ECO_PARASITICS)/ctu_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/ctu_ff_n40C_1v95.spef $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(RESULTS)/6_final.odb $(ECO_PARASITICS)/ctu_ss_100C_1v60.spef $(ECO_PARASITICS)/ctu_ff_n40C_1v95.spef flow/eco.tcl flow/eco_steps.tcl flow/npc_pairs.py flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/7_eco.odb,ECO_SPEF_SLOW=$(ECO_PARASITICS)/ctu_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/ctu_ff_n40C_1v95.spef $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_gds,$(RESULTS)/7_eco.def flow/gds.py $(SRAM_LEF),$(RESULTS)/7_eco.gds,$(call stream,7_eco,eco.png))
 
 # hand-off views of the final database, one session for each corner

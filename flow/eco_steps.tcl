@@ -178,9 +178,26 @@ proc legalize_with_padding {block names} {
 # allowance as the incremental routes above.
 # Each round routes the repaired nets again. The reports are PREFIX_antennas_ROUND.txt and PREFIX_antennas.txt,
 # with the global routes' congestion in PREFIX_antennas_ROUND_congestion.rpt and PREFIX_padding*_congestion.rpt.
+#
+# A net that still breaks the rule in the third round, after two rounds with diodes, is not mended by more of them: the repair
+# skips nets that have diodes (GRT-0243), and in run r37 net15796, 450 um of met1 into a buf_8, kept its
+# ratio of 426 through four rounds with 5 diodes beside the gate, which the route joined to the net above
+# met1. Such a net is split by a buf_8 half way from its driver to the gate (split_antenna_nets), and the
+# round repairs and routes the two halves.
 proc antenna_rounds {block drc_report route_log prefix} {
+  set previous {}
   for {set round 1} {$round <= 5} {incr round} {
     if {![check_antennas -report_file ${prefix}_antennas_$round.txt]} break
+    set violations [antenna_violations ${prefix}_antennas_$round.txt]
+    set again {}
+    foreach item $violations {
+      if {$round >= 3 && [lindex $item 0] in $previous} { lappend again $item }
+    }
+    set previous [lsort -unique [lmap item $violations {lindex $item 0}]]
+    if {[llength $again]} {
+      set_congestion_report ${prefix}_split_${round}_congestion.rpt
+      puts $::report "antenna round $round: [split_antenna_nets $block $again $round] buffers on nets that broke the rule after the round before: $again"
+    }
     set_congestion_report ${prefix}_antennas_${round}_congestion.rpt
     if {![repair_antennas -ratio_margin 10 -allow_congestion]} break
     set violators [padding_violators $block]
@@ -199,6 +216,94 @@ proc antenna_rounds {block drc_report route_log prefix} {
     route_again $block $drc_report $route_log
   }
   return [check_antennas -report_file ${prefix}_antennas.txt]
+}
+
+# the nets and gate pins that a check_antennas report marks as violated, as {net instance/pin} pairs; a
+# report that names a violation without a net and pin stops the stage
+proc antenna_violations {file} {
+  set handle [open $file]
+  set violations {}
+  set net {}
+  set pin {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin {}
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} { error "antenna report $file: a violation without a net and pin: $line" }
+      lappend violations [list $net $pin]
+    }
+  }
+  close $handle
+  return [lsort -unique $violations]
+}
+
+# A buf_8 half way from the driver of each named net to the named gate drives that gate, so that each half
+# carries half of the wire. It is inserted by the resizer (insert_buffer), so that the incremental global route
+# takes the changed net: a buffer made and connected through OpenDB alone left the net's old guides in place,
+# and the detailed route stopped on a net that it could not connect (DRT-0206, in a trial on run r37's layout). The buffers are legalized with every other cell locked, and the nets that they
+# split lose their wires for the route. Returns the number of buffers.
+set antenna_splits 0
+proc split_antenna_nets {block violations round} {
+  global_route -start_incremental -allow_congestion
+  set index 0
+  set names {}
+  foreach item $violations {
+    lassign $item net_name pin_name
+    set net [$block findNet $net_name]
+    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+    if {$net eq "NULL" || $inst eq "NULL"} { error "antenna split: no net $net_name or no instance of $pin_name" }
+    set iterm [$inst findITerm $term]
+    set from {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set from [[$other getInst] getLocation] }
+    }
+    if {$from eq ""} {
+      set bterm [lindex [$net getBTerms] 0]
+      lassign [$bterm getFirstPinLocation] valid x y
+      set from [list $x $y]
+    }
+    set to [$inst getLocation]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {([lindex $from 0] + [lindex $to 0]) / 2.0 / $dbu}] [expr {([lindex $from 1] + [lindex $to 1]) / 2.0 / $dbu}]]
+    set name antenna_split_$::antenna_splits
+    incr ::antenna_splits
+    insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins [$inst getName]/$term] \
+      -buffer_cell sky130_fd_sc_hd__buf_8 -location $location -buffer_name $name -net_name ${name}_net
+    set split_net [$iterm getNet]
+    foreach other [$split_net getITerms] {
+      if {[$other isOutputSignal]} { set buffer [$other getInst] }
+    }
+    # the net's diodes nearer the gate than the driver protect the gate, and go with it
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+      set at [[$other getInst] getLocation]
+      if {abs([lindex $at 0] - [lindex $to 0]) + abs([lindex $at 1] - [lindex $to 1]) <
+          abs([lindex $at 0] - [lindex $from 0]) + abs([lindex $at 1] - [lindex $from 1])} {
+        $other disconnect
+        $other connect $split_net
+      }
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend names [$buffer getName]
+    incr index
+  }
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $names [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+  return $index
 }
 
 # fill and supplies
