@@ -350,6 +350,9 @@ proc repair_round {round} {
 
   repair_clock_slew $round
   if {$round > 1} { trim_pads $round }
+  if {[llength $::antenna_left]} {
+    puts $report "round $round: [split_antenna_nets $block $::antenna_left] buffers on nets that broke the antenna rule after the round before: $::antenna_left"
+  }
 
   # The x1 buffers are left out of the repairs. In run r10 repair_design put clkbuf_1 repeaters on nets that cross
   # a ring, legalization moved them up to 195 um to the channel rows, and each then drove up to 850 um of wire at
@@ -447,10 +450,11 @@ for {set round 1} {1} {incr round} {
   set hold [sta::worst_slack_cmd min]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
+  set antennas [check_antennas]
   puts $report [format "after round %d, on its extraction: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violations, %d antenna nets" \
-    $round [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slew $cap [check_antennas]]
+    $round [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slew $cap $antennas]
   set late [insertion_over]
-  if {($hold >= 0 && $slew == 0 && $cap == 0 && !$late) || $round >= $eco_rounds} break
+  if {($hold >= 0 && $slew == 0 && $cap == 0 && $antennas == 0 && !$late) || $round >= $eco_rounds} break
 }
 
 # npc at the joints of abutting cells

@@ -179,25 +179,10 @@ proc legalize_with_padding {block names} {
 # Each round routes the repaired nets again. The reports are PREFIX_antennas_ROUND.txt and PREFIX_antennas.txt,
 # with the global routes' congestion in PREFIX_antennas_ROUND_congestion.rpt and PREFIX_padding*_congestion.rpt.
 #
-# A net that still breaks the rule in the third round, after two rounds with diodes, is not mended by more of them: the repair
-# skips nets that have diodes (GRT-0243), and in run r37 net15796, 450 um of met1 into a buf_8, kept its
-# ratio of 426 through four rounds with 5 diodes beside the gate, which the route joined to the net above
-# met1. Such a net is split by a buf_8 half way from its driver to the gate (split_antenna_nets), and the
-# round repairs and routes the two halves.
+# The nets that still break the rule after the last round are kept in antenna_left for the next ECO round.
 proc antenna_rounds {block drc_report route_log prefix} {
-  set previous {}
   for {set round 1} {$round <= 5} {incr round} {
     if {![check_antennas -report_file ${prefix}_antennas_$round.txt]} break
-    set violations [antenna_violations ${prefix}_antennas_$round.txt]
-    set again {}
-    foreach item $violations {
-      if {$round >= 3 && [lindex $item 0] in $previous} { lappend again $item }
-    }
-    set previous [lsort -unique [lmap item $violations {lindex $item 0}]]
-    if {[llength $again]} {
-      set_congestion_report ${prefix}_split_${round}_congestion.rpt
-      puts $::report "antenna round $round: [split_antenna_nets $block $again $round] buffers on nets that broke the rule after the round before: $again"
-    }
     set_congestion_report ${prefix}_antennas_${round}_congestion.rpt
     if {![repair_antennas -ratio_margin 10 -allow_congestion]} break
     set violators [padding_violators $block]
@@ -215,8 +200,11 @@ proc antenna_rounds {block drc_report route_log prefix} {
     global_connect
     route_again $block $drc_report $route_log
   }
-  return [check_antennas -report_file ${prefix}_antennas.txt]
+  set left [check_antennas -report_file ${prefix}_antennas.txt]
+  set ::antenna_left [expr {$left ? [antenna_violations ${prefix}_antennas.txt] : {}}]
+  return $left
 }
+set antenna_left {}
 
 # the nets and gate pins that a check_antennas report marks as violated, as {net instance/pin} pairs; a
 # report that names a violation without a net and pin stops the stage
@@ -238,16 +226,17 @@ proc antenna_violations {file} {
   return [lsort -unique $violations]
 }
 
-# A buf_8 half way from the driver of each named net to the named gate drives that gate, so that each half
-# carries half of the wire. It is inserted by the resizer (insert_buffer), so that the incremental global route
-# takes the changed net: a buffer made and connected through OpenDB alone left the net's old guides in place,
-# and the detailed route stopped on a net that it could not connect (DRT-0206, in a trial on run r37's layout). The buffers are legalized with every other cell locked, and the nets that they
-# split lose their wires for the route. Returns the number of buffers.
+# A net that still breaks the rule after the antenna rounds of an ECO round is not mended by more diodes: the
+# repair skips nets that have diodes (GRT-0243), and in run r37 net15796, 450 um of met1 into a buf_8, kept its
+# ratio of 426 through four rounds with 5 diodes beside the gate, which the route joined to the net above met1.
+# The next ECO round splits such a net among its own edits: a buf_8 half way from the driver to the gate drives
+# the gate, so that each half carries half of the wire, and the net's diodes nearer the gate go with it. The
+# round then legalizes, strips and routes it with its other edits. Split inside the antenna rounds, by the resizer
+# or through OpenDB, the net kept its old guides and the detailed route stopped on it (DRT-0206, trials on run
+# r37's layout). Returns the number of buffers.
 set antenna_splits 0
-proc split_antenna_nets {block violations round} {
-  global_route -start_incremental -allow_congestion
+proc split_antenna_nets {block violations} {
   set index 0
-  set names {}
   foreach item $violations {
     lassign $item net_name pin_name
     set net [$block findNet $net_name]
@@ -273,10 +262,6 @@ proc split_antenna_nets {block violations round} {
     insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins [$inst getName]/$term] \
       -buffer_cell sky130_fd_sc_hd__buf_8 -location $location -buffer_name $name -net_name ${name}_net
     set split_net [$iterm getNet]
-    foreach other [$split_net getITerms] {
-      if {[$other isOutputSignal]} { set buffer [$other getInst] }
-    }
-    # the net's diodes nearer the gate than the driver protect the gate, and go with it
     foreach other [$net getITerms] {
       if {[[[$other getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
       set at [[$other getInst] getLocation]
@@ -286,23 +271,8 @@ proc split_antenna_nets {block violations round} {
         $other connect $split_net
       }
     }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    lappend names [$buffer getName]
     incr index
   }
-  global_connect
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $names [$inst getName]] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental -allow_congestion -congestion_iterations 5
   return $index
 }
 
