@@ -1228,10 +1228,16 @@ Insertion and skew
      - 3.761 to 4.074 ns, 0.313 ns
      - 2.997 to 3.715 ns, 0.718 ns
      - routed and extracted 3.728 to 4.174 ns (0.446 ns) and 3.053 to 3.530 ns (0.477 ns)
+   * - r43, run r37's tree after the ECO stage's repair on the routed wire (this flow)
+     - as r37
+     - as r37
+     - routed and extracted 3.726 to 4.175 ns (0.448 ns) and 3.118 to 3.475 ns (0.357 ns)
 
 Run r37's estimate comes from the tree stage's global route. Routed and extracted, its trees meet the skew limit on
-both domains at ss, tt and ff, and miss the insertion limit at ss, clk_sys by 0.674 ns and clk_ro by 0.030 ns. The
-balance pads of clk_sys and two clk_ro ribs end over the 0.5 ns slew limit (0.618 and 0.818 ns at ss). In run r31
+both domains at ss, tt and ff, and miss the insertion limit at ss, clk_sys by 0.674 ns and clk_ro by 0.030 ns. After
+the ECO stage's repair on the routed wire (section Repair on the routed layout), run r43 meets the clk_ro limit and
+the skew limit on both domains, and clk_sys misses insertion by 0.675 ns. The balance pads behind one clk_sys rib and
+the ribs behind one clk_ro hub end over the 0.5 ns slew limit (0.618 and 0.818 ns at ss). In run r31
 the ribs ran from a single row in the middle write channel to the read-data registers of the read channels, past
 the rings of rows 1 and 2, and the routed trees missed both limits on both domains, which is why each group of
 leaves has its own row. The spacing rule that would have brought the floor to about 3.0 ns (section
@@ -1240,6 +1246,29 @@ the overflow of the channels with those nets at double pitch, and in each round 
 rule from one more net (GRT-0273, ten nets in 45 minutes) and started again, so the run was stopped and the rule
 taken out. The tree therefore routes at the default rule, and clk_sys insertion is expected to stay over the
 limit until the channels have room for the rule.
+
+Repair on the routed layout
+---------------------------
+
+The ECO stage (flow/eco.tcl) takes the trees up again on the extraction of the routed layout, in each of its
+repair rounds:
+
+- A tree net whose slowest input reads more than 0.45 ns at ss gets a ``clkbuf_16`` repeater: half way along its
+  wire on the line to its nearest load where its loads stand closer together than to the driver, or one at the
+  centroid of each half of its loads where they are spread wider. A repeater adds about 0.25 ns, so a net whose
+  sinks lie within 0.3 ns of its domain's latest sink gets one only when every load is a delay cell that can take
+  a faster step of at least that delay, which it then takes. The 0.05 ns under the limit is kept for the new routes.
+- From the second round, the delay cell nearest to each sink later than 3.45 ns takes the next faster cell
+  (``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``, ``clkdlybuf4s15_2``, ``clkbuf_4``), as long as its earliest sink
+  stays no earlier than its domain's earliest sink, so that skew does not grow.
+
+The nets over the slew limit lie in part on met1 and met2, although the global route is given met3 and met4 for
+clock nets: in run r37 the hub net of 1,130 um to two clk_ro ribs had 690 um of met1, and the rib net that carries
+the latest clk_sys sinks 670 um of met2, as their global-route guides already had. The tree stage's estimate of
+such nets is up to 0.2 ns off their routed slew either way. Since the balance pads every branch up to the latest, most
+of these nets lie within 0.3 ns of the latest sink: with a repeater on all 19 such nets of run r37's layout (trial
+r40) the tree slew fell to 0.448 ns, but the latest clk_sys sink moved from 4.174 to 4.411 ns and clk_sys skew
+rose to 0.685 ns, over its limit.
 
 Scan
 ====

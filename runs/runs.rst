@@ -366,6 +366,17 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - 0
      - 0 router violations, 1 npc.2 at sign-off; 1 antenna net; skew 0.446 and 0.477 ns at ss
      - 811,147 logic
+   * - r38 to r43 ECO rounds, clock repair on the routed wire, antenna and npc (r38 tree-stage trial, r39 stopped,
+       r40 to r42 trials)
+     - a8b12f3
+     - ECO stage of ae6454e on run r37's routed layout, then ``make signoff`` with run r37's pending list: **SIGNOFF
+       FAIL**, 26 passed (antenna and drc only for rows with nothing under them, record on run r37's csv)
+     - sign-off: -0.163 setup; recovery met
+     - not read
+     - sign-off: met
+     - 0
+     - 0 router violations, DRC clean; 0 antenna nets; skew 0.448 and 0.357 ns at ss, clk_ro insertion 3.475 ns
+     - not counted
 
 Three reports read run r10's final layout and sign-off folder without changing them: the hand-off views read back
 through LEF and Liberty (r10_views_readback.rst), the growth of cell area by class (r10_area_account.rst), and the

@@ -7,7 +7,7 @@ macros), histograms them in 80 bins of one eighth cycle, finds the leading time 
 trigger word east 18 cycles after its time slice. On a trigger accept it reads the matching hits back out of the
 rings on the 62.5 MHz link clock. An AHB-Lite slave on the north edge holds the configuration.
 
-![final layout of run r37 (RTL a8b12f3), not signed off: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r37_layout.png)
+![final layout of run r43 (RTL a8b12f3), not signed off: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r43_layout.png)
 
 The [specification](doc/spec.rst) gives the design with its floorplan and clocking, the
 [interface specification](doc/interface.rst) every port and register, the [integration notes](doc/integration.rst)
@@ -19,25 +19,29 @@ each finding with the test or run that covers it. The [runs](runs/runs.rst) tabl
 No layout is signed off. A layout counts as signed off when `signoff run signoff/ctu.toml` ends SIGNOFF PASS on it
 and every own script passes, which `make signoff` now requires of its exit status.
 
-The present RTL (commit a8b12f3) was laid out in run r37 ([record](runs/r37_readout_status.rst)): `make signoff
-THREADS=8` from a clean checkout of 63d7e1c into an empty build folder, with the sign-off part run again at commit
-a73034f, whose bench cases expect the synchronized STATUS bits (no stage input differs). The layout took 2 h 6 min and
-the own checks and sign-off 34 min. Sign-off ends **SIGNOFF FAIL** with 26 checks passed. It fails on slack (setup
--0.425 ns on 14 endpoints, recovery -1.275 ns in capture on 155 endpoints, both at ss), electrical (765 slew pins
-at ss, 1 capacitance pin), antenna (1 net), DRC (1 npc.2 spacing) and record, which compared it with run r27's
-figures. A second sign-off run with `--record` gave the same verdict on every other check and wrote run r37's
-figures to runs/signoff.csv. With signoff/pending of commit 033ff97, which lists each of these misses with its figure,
-`signoff run signoff/ctu.toml -j 8` on the same layout ends **SIGNOFF OPEN** with 27 checks passed: slack,
-electrical, antenna and DRC fail only under their rows, and record passes against run r37's figures. SIGNOFF OPEN is
-not a sign-off. Of the own scripts, the clock tree check fails on insertion and tree slew, and all others pass. The
-figures of the table below come from run r37 unless a row names another run.
+The present RTL (commit a8b12f3) was laid out last in run r43 ([record](runs/r38_r43_eco_rounds.rst)): the ECO stage
+of commit ae6454e on run r37's routed layout, whose stage inputs are unchanged, then `make signoff THREADS=8`. The
+ECO stage took 60 min and the own checks and sign-off about 35 min. Sign-off ran with run r37's pending list and
+ends **SIGNOFF FAIL** with 26 checks passed: antenna and DRC fail only because nothing fails under their rows any
+more, and record on the setup slack figure of runs/signoff.csv, which holds run r37's figures. Slack (setup -0.163
+ns on 5 endpoints at ss; recovery, removal and hold met) and electrical (575 slew pins at ss, 5 at tt, no
+capacitance pin) are open under their rows. LVS, routing, clocks and every other check pass. signoff/pending of
+the present commit drops the antenna and DRC rows and gives the slack and electrical rows run r43's figures; no
+sign-off run with it or with `--record` has been made. Of the own scripts, the clock tree check fails on clk_sys
+insertion (4.175 ns) and tree slew, and all others pass. The figures of the table below come from run r43 unless a
+row names another run.
+
+Run r37 ([record](runs/r37_readout_status.rst)), the first layout of a8b12f3, missed recovery in capture by 1.275 ns,
+setup by 0.425 ns, and had one antenna net, one npc.2 spacing, a capacitance pin and 765 slew pins at ss; the ECO
+stage's repairs had not seen the wires of its own reroute. On run r43 recovery is met and antenna, DRC and
+capacitance are clean; setup and slew misses remain, smaller.
 
 Run r27 (commit d016530, RTL fe960be) ends SIGNOFF PASS with 30 checks ([record](runs/r26_r27_closure7.rst)), but its
 own clock tree check fails (clk_sys insertion 5.099 ns, skew 1.454 ns at ss), so it is not signed off either. Its
 RTL also has the readout's idle cycle after each column and the unsynchronized STATUS bits (design review, rows E1
 and E2). Its chain of closure rounds is rebuilt from commit d016530.
 
-| target | limit | measured, run r37 |
+| target | limit | measured, run r43 |
 |---|---|---|
 | throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 |
 | trigger latency, min and max | at most 19, constant | 18 and 18 |
@@ -47,17 +51,17 @@ and E2). Its chain of closure rounds is rebuilt from commit d016530.
 | mutants, control logic | 14 of 20 | 19 of 20 (the survivor cannot be told apart at the ports, review row M2) |
 | coverage, lines and branches | 90% | 99.7% and 99.7% |
 | clock controller pulses, every mode transition | two full pulses, none under 45% | 50% narrowest, 2 pulses per request, on the RTL, the controller netlist and the final netlist |
-| cells | at most 74,000 | 42,895 synthesized; cell area 811,370 um2 |
+| cells | at most 74,000 | 42,895 synthesized; cell area 812,280 um2 |
 | die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.98%) |
 | global route | no overflow | 0 |
-| detailed route, DRC, LVS | clean | LVS passes and sign-off counts 0 router violations, but DRC finds 1 npc.2 spacing at (172.58, 812.02) um; `scripts/route_drc.tcl` in a fresh session reads 60 (29 metal spacing, 31 non-sufficient metal overlap), not traced on this layout (run r27's 68 were li1 overlaps of a cell pin and the router's via pad on the same net) |
-| antenna | clean | 1 net (`net15796`, ratio 426 against 400) |
-| setup, hold, removal, recovery in every mode, ss to ff | met | setup -0.425 ns at ss in func and capture (`now[0]_reg` to `gate_enable[5]_reg`), recovery -1.275 ns at ss in capture (`rst_ro_n` behind a clkbuf_2 repeater at 1.889 ns slew); hold +0.013 ns at ff; met at tt and ff |
-| electrical limits | none over | 765 slew pins at ss, 51 at tt, 5 at ff (worst 1.942 ns); 1 capacitance pin |
-| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.728 to 4.174 ns, skew 0.446 ns; tt 0.253 ns, ff 0.167 ns; tree slew 0.618 ns at 31 pins |
-| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.053 to 3.530 ns, skew 0.477 ns; tt 0.265 ns, ff 0.155 ns; tree slew 0.818 ns at 34 pins |
-| sign-off `clocks` | pass | pass; scan_clk port skew in shift at ss 0.543 ns |
-| scan_en and test_mode (own check, pins free) | 12 ns in shift; scan_en fall before the first capture pulse | met at ss, tt and ff; least setup +0.039 ns (scan_en to the controller latches at ss), least hold +0.166 ns; scan_en reaches every scan enable within 6.84 ns of the 26.36 ns capture bound |
+| detailed route, DRC, LVS | clean | clean: DRC passes (run r37: 1 npc.2 spacing), LVS passes and sign-off counts 0 router violations; the ECO stage moves the one cell of run r37's npc.2 spacing (an and2_0 beside an a222oi_1) by a site |
+| antenna | clean | clean (run r37: 1 net) |
+| setup, hold, removal, recovery in every mode, ss to ff | met | setup -0.163 ns at ss in func and capture on 5 endpoints (`g_slot[0].upper[0]_reg` to `g_slot[1].overrun[0]_reg`); recovery, removal and hold met; met at tt and ff (run r37: setup -0.425 ns, recovery -1.275 ns) |
+| electrical limits | none over | 575 slew pins at ss, 5 at tt, none at ff (worst 0.947 ns); no capacitance pin (run r37: 765, 51, 5 and 1) |
+| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.726 to 4.175 ns, skew 0.448 ns; tt 0.255 ns, ff 0.169 ns; tree slew 0.618 ns at 31 pins (run r37: 4.174 ns) |
+| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.118 to 3.475 ns, skew 0.357 ns; tt 0.189 ns, ff 0.127 ns; tree slew 0.818 ns at 26 pins at ss, 0.566 ns at 2 at tt (run r37: 3.530 ns, 34 pins) |
+| sign-off `clocks` | pass | pass; scan_clk port skew in shift at ss 0.470 ns |
+| scan_en and test_mode (own check, pins free) | 12 ns in shift; scan_en fall before the first capture pulse | met at ss, tt and ff; least setup 0.000 ns (scan_en to the controller latches at ss, with time borrowed), least hold +0.150 ns (scan_en at ff); scan_en reaches every scan enable within 6.77 ns of the 26.36 ns capture bound |
 | power on the workload, static IR drop | reported; 3% | 120.9 mW; 0.23% |
 | hand-off views read back | model within 50 ps of flat | pass at ss, tt and ff (855 port slacks) |
 | scan shift, four-state reset, floorplan, pin table | pass | pass |
@@ -67,18 +71,24 @@ time counter of fe960be, the trigger transport register of 20ca866 and the reado
 self-checking testbench with twelve runs, mutants, coverage and the pulse simulation over every mode transition,
 constraints for func, shift and capture under the locked limits, the fixed outline, the floorplan with the
 read-data registers beside the rings, a global route without overflow, clock skew within 0.6 ns on both domains at
-every corner, the ECO stage with its antenna rounds, the hand-off views with their readback check, the committed pin
-table (checked in CI), the test pin check, the area account, the latency tables and release 1.0.
+every corner, clk_ro insertion within 3.5 ns, the ECO stage with its repair rounds on their own extraction,
+antenna rounds and npc joints (clean antenna, recovery and capacitance on run r43), the hand-off views with their
+readback check, the committed pin table (checked in CI), the test pin check, the area account, the latency tables
+and release 1.0.
 
-Open, each with its figure and cause in the [run r37 record](runs/r37_readout_status.rst). Each miss of run r37's
-layout also has a row with its figure in [signoff/pending](signoff/pending): `ctu:slack`, `ctu:electrical`,
-`ctu:antenna` and `ctu:drc` for sign-off, `clock_insertion` and `clock_tree_slew` for the own clock tree check.
+Open, each with its figure and cause in the [run r43 record](runs/r38_r43_eco_rounds.rst) and a row in
+[signoff/pending](signoff/pending): `ctu:slack` and `ctu:electrical` for sign-off, `clock_insertion` and
+`clock_tree_slew` for the own clock tree check.
 
-- Sign-off slack, electrical, antenna and DRC on run r37 (above). The recovery miss and the worst slew share a
-  clkbuf_2 repeater on the joint reset of clk_ro, whose routed wire the ECO stage's repairs did not see. No ECO has
-  been run on run r37's layout.
-- Clock trees (own check): insertion over 3.5 ns at ss on both domains (clk_sys 4.174 ns, floor 3.54 ns in the
-  specification; clk_ro 3.530 ns), and tree slew over 0.5 ns at the clk_sys balance pads and two clk_ro ribs.
+- Sign-off slack (setup -0.163 ns at ss on 5 endpoints of the stall queue) and electrical (575 slew pins at ss, 5 at
+  tt) on run r43. The ECO stage's repairs time each new net without wire until the next round's extraction, and
+  its three rounds leave these.
+- Clock trees (own check): clk_sys insertion 4.175 ns at ss (floor 3.54 ns in the specification), 1 ps over run
+  r37's 4.174 ns; tree slew over 0.5 ns at ss at the 31 clk_sys balance pads behind one rib and at 26 clk_ro pins
+  behind one hub, and at 2 clk_ro pins at tt. These nets lie in part on met1 and met2, and a repeater on them moves
+  the latest sinks (trial r40: clk_sys 4.411 ns and skew 0.685 ns), so the ECO stage leaves them.
+- runs/signoff.csv holds run r37's figures, so the record check fails on run r43's setup slack until a sign-off run
+  with `--record` writes them.
 - No release of the present RTL: release 1.0 is run r14's layout of an earlier RTL.
 
 ## Release 1.0
@@ -118,7 +128,7 @@ negative case), the committed pin table against the placed database (and its neg
 simulation of the placed database, and `signoff run --early` on it.
 
 `make` rebuilds every result of the flow from the committed files into `build/` (synthesis, floorplan, placement,
-clock tree, global and detailed route, fill, GDS, ECO round and the hand-off views), at a pinned thread count
+clock tree, global and detailed route, fill, GDS, the ECO stage and the hand-off views), at a pinned thread count
 (`THREADS`, default 8). `make signoff` does that, then runs the own checks of the final layout (scan shift,
 four-state reset, controller pulses on the RTL, the controller netlist and the final netlist, floorplan targets, pin
 table, clock insertion, skew and slew, the test pins, and the readback of the hand-off views against flat timing)
@@ -132,7 +142,7 @@ reason, and holds the delay from the fall of `scan_en` to every scan enable with
 pulse, derived from the test sequence with the clock arrivals of the same layout. Each session also judges the
 input delay raised to 39 ns and the bounds cut to a hundredth, which must be rejected. `make
 check-test-pins-estimate` runs it on the tree stage's database with the placement estimate. `signoff run signoff/ctu.toml -D final=6_final`
-judges the routed layout before the ECO round (`FINAL=6_final` for the views and own checks). `make
+judges the routed layout before the ECO stage (`FINAL=6_final` for the views and own checks). The ECO stage (`flow/eco.tcl`) repairs in up to three rounds, each timed on the extraction of the round before, repairs tree nets over 0.45 ns and balance pads ahead of late sinks on the routed wire, ends with clean antenna rounds, and moves a cell whose nitride poly cut would leave a notch beside its neighbour (`flow/npc_pairs.py`, from the kit's cell layouts). `make
 check-clock-estimate STAGE=cts` (or `grt`) runs the own clock check at every corner and mode on the tree stage's
 or the global route's own estimate. `scripts/clock_floor.py` derives the insertion floor of a clock from the
 Liberty and from wire figures that `scripts/wire_figures.py` fits to a routed DEF and its extraction, with the
