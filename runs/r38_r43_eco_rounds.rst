@@ -177,7 +177,9 @@ scan enable within 6.763 ns of the 26.358 ns capture bound at ss.
 Not run or not checked
 ----------------------
 
-No sign-off run with the pending list of the commit that records this run, and none with ``--record``, was made.
+A second run, ``signoff run signoff/ctu.toml -j 8 --record`` on the same layout with the pending list of the commit
+that records this run, ended **SIGNOFF OPEN** with 28 checks passed (slack and electrical only under their rows) and
+wrote run r43's figures to runs/signoff.csv.
 The area account was not run on run r43. The why of the clock nets' met1 and met2 routing was not traced. The
 antenna split of the ECO stage was not exercised on run r43, whose antenna rounds ended clean without it; it was
 exercised only in the two failed forms of runs r41 and r42. ``make signoff`` from a clean checkout of ae6454e was not

@@ -25,9 +25,11 @@ ECO stage took 60 min and the own checks and sign-off about 35 min. Sign-off ran
 ends **SIGNOFF FAIL** with 26 checks passed: antenna and DRC fail only because nothing fails under their rows any
 more, and record on the setup slack figure of runs/signoff.csv, which holds run r37's figures. Slack (setup -0.163
 ns on 5 endpoints at ss; recovery, removal and hold met) and electrical (575 slew pins at ss, 5 at tt, no
-capacitance pin) are open under their rows. LVS, routing, clocks and every other check pass. signoff/pending of
-the present commit drops the antenna and DRC rows and gives the slack and electrical rows run r43's figures; no
-sign-off run with it or with `--record` has been made. Of the own scripts, the clock tree check fails on clk_sys
+capacitance pin) are open under their rows. LVS, routing, clocks and every other check pass. A second run on the
+same layout, `signoff run signoff/ctu.toml -j 8 --record` with the pending list of the present commit (antenna and
+DRC rows dropped, run r43's figures in the slack and electrical rows), ends **SIGNOFF OPEN** with 28 checks passed:
+slack and electrical fail only under their rows, and it wrote run r43's figures to runs/signoff.csv. SIGNOFF OPEN is
+not a sign-off. Of the own scripts, the clock tree check fails on clk_sys
 insertion (4.175 ns) and tree slew, and all others pass. The figures of the table below come from run r43 unless a
 row names another run.
 
@@ -87,8 +89,6 @@ Open, each with its figure and cause in the [run r43 record](runs/r38_r43_eco_ro
   r37's 4.174 ns; tree slew over 0.5 ns at ss at the 31 clk_sys balance pads behind one rib and at 26 clk_ro pins
   behind one hub, and at 2 clk_ro pins at tt. These nets lie in part on met1 and met2, and a repeater on them moves
   the latest sinks (trial r40: clk_sys 4.411 ns and skew 0.685 ns), so the ECO stage leaves them.
-- runs/signoff.csv holds run r37's figures, so the record check fails on run r43's setup slack until a sign-off run
-  with `--record` writes them.
 - No release of the present RTL: release 1.0 is run r14's layout of an earlier RTL.
 
 ## Release 1.0
