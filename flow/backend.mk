@@ -22,7 +22,7 @@ grt: cts
 	$(call stage,grt,$(RESULTS)/4_cts.odb flow/grt.tcl flow/corners.tcl flow/repeaters.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/5_1_grt.odb,$(OPENROAD) flow/grt.tcl)
 
 route: grt
-	$(call stage,route,$(RESULTS)/5_1_grt.odb flow/route.tcl flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/5_route.odb,$(OPENROAD) flow/route.tcl)
+	$(call stage,route,$(RESULTS)/5_1_grt.odb flow/route.tcl flow/clock_layers.tcl flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/5_route.odb,$(OPENROAD) flow/route.tcl)
 
 finish: route
 	$(call stage,finish,$(RESULTS)/5_route.odb flow/finish.tcl flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/6_final.odb,$(OPENROAD) flow/finish.tcl)
@@ -48,7 +48,7 @@ endef
 # replaced the round's inputs and started it again.
 eco: gds
 	$(call round_parasitics,eco,6_final,$(ECO_PARASITICS))
-	$(call stage,eco,$(RESULTS)/6_final.odb $(ECO_PARASITICS)/ctu_ss_100C_1v60.spef $(ECO_PARASITICS)/ctu_ff_n40C_1v95.spef flow/eco.tcl flow/eco_steps.tcl flow/npc_pairs.py flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/7_eco.odb,ECO_SPEF_SLOW=$(ECO_PARASITICS)/ctu_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/ctu_ff_n40C_1v95.spef $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco,$(RESULTS)/6_final.odb $(ECO_PARASITICS)/ctu_ss_100C_1v60.spef $(ECO_PARASITICS)/ctu_ff_n40C_1v95.spef flow/eco.tcl flow/eco_steps.tcl flow/clock_layers.tcl flow/npc_pairs.py flow/corners.tcl flow/rc.tcl $(SDC_INPUTS),$(RESULTS)/7_eco.odb,ECO_SPEF_SLOW=$(ECO_PARASITICS)/ctu_ss_100C_1v60.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/ctu_ff_n40C_1v95.spef $(OPENROAD) flow/eco.tcl)
 	$(call stage,eco_gds,$(RESULTS)/7_eco.def flow/gds.py $(SRAM_LEF),$(RESULTS)/7_eco.gds,$(call stream,7_eco,eco.png))
 
 # hand-off views of the final database, one session for each corner

@@ -1,6 +1,7 @@
 # Steps of an ECO round on a routed database, shared by the ECO stage (flow/eco.tcl) and the closure stage
 # (flow/closure.tcl). They use the globals report (the round's report channel) and the state that
 # record_state keeps.
+source flow/clock_layers.tcl
 
 # the masters and places of the cells and the pins of the nets before the edits, for the steps below
 proc record_state {block} {
@@ -81,6 +82,8 @@ proc strip_changed_nets {block} {
 set route_iterations_after_stop 12
 set route_stopped 0
 proc route_again {block drc_report log} {
+  # clock nets that the incremental global route laid partly on met1 and met2 go to met3 and met4
+  puts $::report "before the detailed route: [clock_guides_up $block 1] clock nets moved up to met3 and met4"
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     set limit {}
     if {$::route_stopped} { set limit [list -droute_end_iter $::route_iterations_after_stop] }
