@@ -58,8 +58,62 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before 
 # clk_sys sink from 4.174 to 4.417 ns, so a net whose sinks lie within clock_repeater_delay of its domain's
 # latest sink is left as it is, unless all its loads are delay cells that can take a faster step of at least that
 # delay (pad_ladder), which they then take.
+#
+# A slow net whose driver is a clock buffer with two or more loads is first split instead: a copy of the driver
+# beside it, on the same input, takes the half of the loads on one side of the longer spread, with the diodes
+# nearer to that half. Each half then carries the trunk of the net and half of its spread. With the tree nets on
+# met3 and met4 (flow/clock_layers.tcl) the slow nets are limited by their driver: on run r44's routed layout a
+# clkbuf_16 hub drove 1,450 um of wire and six ribs, 0.354 pF, at 0.550 ns, and its loads read 0.581 ns. A copy
+# adds no level, so the branch gets earlier rather than later, by about clock_clone_gain at ss (an estimate, which the
+# next round's extraction replaces), and it is made only where the earliest sink below then stays within clock_skew_budget of the domain's latest sink, 0.05 ns
+# under the 0.6 ns skew limit.
 set clock_slew_target 0.45
 set clock_repeater_delay 0.3
+set clock_clone_gain 0.15
+set clock_skew_budget 0.55
+set clock_clones 0
+proc clone_clock_driver {net source loads} {
+  global block
+  set items [lmap iterm $loads {list $iterm {*}[box_center [[$iterm getInst] getBBox]]}]
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set clock [lindex [regexp -inline {^([a-z_]+?)_tree_} [$source getName]] 1]
+  set name ${clock}_tree_clone$::clock_clones
+  incr ::clock_clones
+  set clone [odb::dbInst_create $block [$source getMaster] $name]
+  $clone setOrient [$source getOrient]
+  $clone setLocation {*}[$source getLocation]
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect [[clock_input $source] getNet]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$clone findITerm X] connect $out
+  foreach item $moved {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  # the diodes go with the half whose centroid is nearer
+  set centroids {}
+  foreach half [list [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]] $moved] {
+    lappend centroids [list [expr {[tcl::mathfunc::double [expr [join [lmap item $half {lindex $item 1}] +]]] / [llength $half]}] \
+      [expr {[tcl::mathfunc::double [expr [join [lmap item $half {lindex $item 2}] +]]] / [llength $half]}]]
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+    lassign [box_center [[$iterm getInst] getBBox]] x y
+    lassign [lindex $centroids 0] x0 y0
+    lassign [lindex $centroids 1] x1 y1
+    if {abs($x - $x1) + abs($y - $y1) < abs($x - $x0) + abs($y - $y0)} {
+      $iterm disconnect
+      $iterm connect $out
+    }
+  }
+  return [llength $moved]
+}
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -107,13 +161,42 @@ proc repair_clock_slew {round} {
   }
   set db [ord::get_db]
   set repeaters 0
+  set clones 0
   set left {}
+  # Nets nearer the root come first. A net below one that was split in the same round is not split, so that no
+  # sink gets earlier by more than one clock_clone_gain a round; the next round sees it on its own extraction.
+  set slow [lsort -real -index end [lmap item $slow {
+    lappend item [get_property [get_pins [[lindex $item 1] getName]/[[[clock_input [lindex $item 1]] getMTerm] getName]] arrival_max_rise]
+  }]]
+  set split_sources {}
   foreach item $slow {
     lassign $item net source loads worst
     set name [regsub {_tree_.*$} [$source getName] {_tree_eco}]
+    set clock [lindex [regexp -inline {^(clk_sys|clk_ro)_tree_} [$source getName]] 1]
+    set split_above 0
+    set cell $source
+    for {set depth 0} {$depth < 30 && $cell ne "NULL"} {incr depth} {
+      if {$cell in $split_sources} { set split_above 1 }
+      set input [clock_input $cell]
+      set cell [expr {$input eq "NULL" ? "NULL" : [clock_driver $input]}]
+    }
+    if {$clock ne "" && [llength $loads] >= 2 && [string match sky130_fd_sc_hd__clkbuf_* [[$source getMaster] getName]]} {
+      set below [arrivals_below $source]
+      if {$split_above} {
+        lappend left [$net getName]
+        continue
+      }
+      if {[llength $below] && [tcl::mathfunc::min {*}$below] - $::clock_clone_gain >= [dict get $latest $clock] - $::clock_skew_budget} {
+        lappend split_sources $source
+        set count [clone_clock_driver $net $source $loads]
+        puts $report [format "round %d: clock net %s %.3f ns at %d loads, split: %d loads to a copy of %s" \
+          $round [$net getName] $worst [llength $loads] $count [$source getName]]
+        incr clones
+        continue
+      }
+    }
     # The domain's latest sink must not move: a net whose sinks are within clock_repeater_delay of it gets
     # a repeater only when every load is a delay cell with a faster step, and each load takes that step.
-    set clock [lindex [regexp -inline {^(clk_sys|clk_ro)_tree_} [$source getName]] 1]
     set faster {}
     if {$clock ne ""} {
       set below [arrivals_below $source]
@@ -188,7 +271,7 @@ proc repair_clock_slew {round} {
   }
   unset_case_analysis [get_ports test_mode]
   unset_case_analysis [get_ports scan_en]
-  puts $report "round $round: [llength $slow] clock nets over $clock_slew_target ns, $repeaters repeaters; left without one, as their domain's latest sinks lie below them: $left"
+  puts $report "round $round: [llength $slow] clock nets over $clock_slew_target ns, $clones split, $repeaters repeaters; left without either, as their domain's latest sinks lie below them or a net above them was split: $left"
 }
 
 # Clock insertion on the routed parasitics. The tree stage balances each domain on its own estimate, and the
