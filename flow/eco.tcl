@@ -59,19 +59,52 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before 
 # latest sink is left as it is, unless all its loads are delay cells that can take a faster step of at least that
 # delay (pad_ladder), which they then take.
 #
-# A slow net whose driver is a clock buffer with two or more loads is first split instead: a copy of the driver
+# A slow net whose driver is a clock buffer with three or more loads is first split instead: a copy of the driver
 # beside it, on the same input, takes the half of the loads on one side of the longer spread, with the diodes
 # nearer to that half. Each half then carries the trunk of the net and half of its spread. With the tree nets on
-# met3 and met4 (flow/clock_layers.tcl) the slow nets are limited by their driver: on run r44's routed layout a
-# clkbuf_16 hub drove 1,450 um of wire and six ribs, 0.354 pF, at 0.550 ns, and its loads read 0.581 ns. A copy
-# adds no level, so the branch gets earlier rather than later, by about clock_clone_gain at ss (an estimate, which the
-# next round's extraction replaces), and it is made only where the earliest sink below then stays within clock_skew_budget of the domain's latest sink, 0.05 ns
-# under the 0.6 ns skew limit.
+# met3 and met4 (flow/clock_layers.tcl) the slow nets are limited by their clkbuf_16 drivers, and a copy adds no
+# level, so the branch gets earlier rather than later. The split is made only where the earliest sink below, made
+# clock_clone_gain earlier, stays within clock_skew_budget of the domain's latest sink, 0.05 ns under the 0.6 ns
+# skew limit. A net below a net split in the same round, or below its copy, is not split in that round, since two
+# nested splits make their sinks earlier by more than one split's gain; the next round sees it on its own
+# extraction.
 set clock_slew_target 0.45
 set clock_repeater_delay 0.3
-set clock_clone_gain 0.15
+set clock_clone_gain 0.3
 set clock_skew_budget 0.55
 set clock_clones 0
+set clock_clone_names {}
+# A net that takes neither gets a repeater when the nearest delay cell above it with a faster step of at least
+# clock_pad_step can take that step, which it then does: the net's sinks are then timed as if that step earlier.
+# This serves a net whose loads stand close together far from its driver, which a split does not shorten. With
+# the step, the net's latest sink plus clock_repeater_delay must stay no later than the domain's latest, as for any
+# repeater. Its earliest sink gets the step and at least clock_repeater_least (a clkbuf_16 takes 0.163 ns at ss
+# with no load, less what the driver above it gains), and the other sinks below the delay cell get the step
+# alone; both must stay within clock_skew_budget of the domain's latest sink, as for a split.
+set clock_pad_step 0.2
+set clock_repeater_least 0.1
+proc faster_ancestor {source latest} {
+  set cell $source
+  set floor [expr {$latest - $::clock_skew_budget}]
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set input [clock_input $cell]
+    if {$input eq "NULL"} { return "" }
+    set cell [clock_driver $input]
+    if {$cell eq "NULL" || [string match u_clocks/* [$cell getName]]} { return "" }
+    set master [[$cell getMaster] getName]
+    if {![string match *_tree_pad* [$cell getName]] || ![dict exists $::pad_ladder $master]} continue
+    set saving [dict get $::pad_ladder $master]
+    if {$saving < $::clock_pad_step} continue
+    set below [arrivals_below $source]
+    set others [arrivals_below $cell $source]
+    if {![llength $below]} { return "" }
+    if {[tcl::mathfunc::max {*}$below] - $saving + $::clock_repeater_delay > $latest} { return "" }
+    if {[tcl::mathfunc::min {*}$below] - $saving + $::clock_repeater_least < $floor} { return "" }
+    if {[llength $others] && [tcl::mathfunc::min {*}$others] - $saving < $floor} { return "" }
+    return $cell
+  }
+  return ""
+}
 proc clone_clock_driver {net source loads} {
   global block
   set items [lmap iterm $loads {list $iterm {*}[box_center [[$iterm getInst] getBBox]]}]
@@ -83,6 +116,7 @@ proc clone_clock_driver {net source loads} {
   set clock [lindex [regexp -inline {^([a-z_]+?)_tree_} [$source getName]] 1]
   set name ${clock}_tree_clone$::clock_clones
   incr ::clock_clones
+  lappend ::clock_clone_names $name
   set clone [odb::dbInst_create $block [$source getMaster] $name]
   $clone setOrient [$source getOrient]
   $clone setLocation {*}[$source getLocation]
@@ -155,13 +189,19 @@ proc repair_clock_slew {round} {
   }
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+  # the domains' sinks on the round's extraction, before its edits; trim_pads keeps the same earliest sinks, since
+  # the nets that the round adds have no parasitics until the next extraction and their branches read early
   set latest [dict create]
+  set ::round_earliest [dict create]
   foreach clock {clk_sys clk_ro} {
-    dict set latest $clock [tcl::mathfunc::max {*}[lmap item [domain_sinks $clock] {lindex $item 1}]]
+    set arrivals [lmap item [domain_sinks $clock] {lindex $item 1}]
+    dict set latest $clock [tcl::mathfunc::max {*}$arrivals]
+    dict set ::round_earliest $clock [tcl::mathfunc::min {*}$arrivals]
   }
   set db [ord::get_db]
   set repeaters 0
   set clones 0
+  set ancestors {}
   set left {}
   # Nets nearer the root come first. A net below one that was split in the same round is not split, so that no
   # sink gets earlier by more than one clock_clone_gain a round; the next round sees it on its own extraction.
@@ -180,15 +220,15 @@ proc repair_clock_slew {round} {
       set input [clock_input $cell]
       set cell [expr {$input eq "NULL" ? "NULL" : [clock_driver $input]}]
     }
-    if {$clock ne "" && [llength $loads] >= 2 && [string match sky130_fd_sc_hd__clkbuf_* [[$source getMaster] getName]]} {
+    if {$clock ne "" && [llength $loads] >= 3 && [string match sky130_fd_sc_hd__clkbuf_* [[$source getMaster] getName]]} {
       set below [arrivals_below $source]
       if {$split_above} {
         lappend left [$net getName]
         continue
       }
       if {[llength $below] && [tcl::mathfunc::min {*}$below] - $::clock_clone_gain >= [dict get $latest $clock] - $::clock_skew_budget} {
-        lappend split_sources $source
         set count [clone_clock_driver $net $source $loads]
+        lappend split_sources $source [$block findInst [lindex $::clock_clone_names end]]
         puts $report [format "round %d: clock net %s %.3f ns at %d loads, split: %d loads to a copy of %s" \
           $round [$net getName] $worst [llength $loads] $count [$source getName]]
         incr clones
@@ -211,8 +251,17 @@ proc repair_clock_slew {round} {
           lappend faster [$iterm getInst]
         }
         if {![llength $faster]} {
-          lappend left [$net getName]
-          continue
+          set pad [faster_ancestor $source [dict get $latest $clock]]
+          if {$pad eq ""} {
+            lappend left [$net getName]
+            continue
+          }
+          if {$pad ni $ancestors} {
+            set master [[$pad getMaster] getName]
+            $pad swapMaster [$db findMaster [lindex $::pad_ladder [expr {[lsearch -exact $::pad_ladder $master] + 2}]]]
+            lappend ancestors $pad
+            puts $report [format "round %d: delay cell %s above clock net %s made faster (%s)" $round [$pad getName] [$net getName] $master]
+          }
         }
       }
     }
@@ -280,7 +329,9 @@ proc repair_clock_slew {round} {
 # From the second round, when the routed parasitics include the first round's clock repeaters, each delay cell
 # that is the nearest to a sink later than clock_insertion_target becomes the next faster cell of pad_ladder, as
 # long as its earliest sink stays no earlier than the domain's earliest sink, so that skew does not grow. The
-# figures are each step's saving at the slow corner into a tree buffer input.
+# figures are each step's saving at the slow corner into a tree buffer input. The domain's earliest sink is taken
+# on the round's extraction before its edits (round_earliest), since the branches of the round's split nets have no
+# parasitics until the next extraction and read early.
 set clock_insertion_target 3.45
 set pad_ladder {sky130_fd_sc_hd__clkdlybuf4s50_2 0.39 sky130_fd_sc_hd__clkdlybuf4s25_2 0.12
   sky130_fd_sc_hd__clkdlybuf4s15_2 0.24 sky130_fd_sc_hd__clkbuf_4 0}
@@ -310,12 +361,13 @@ proc domain_sinks {clock} {
   }
   return $sinks
 }
-# the register and macro clock pins below a tree cell, with their arrivals
-proc arrivals_below {inst} {
+# the register and macro clock pins below a tree cell, with their arrivals, leaving out those below the cell skip
+proc arrivals_below {inst {skip ""}} {
   set arrivals {}
   set pending [list $inst]
   while {[llength $pending]} {
     set pending [lassign $pending cell]
+    if {$cell eq $skip} continue
     foreach iterm [$cell getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       foreach load [[$iterm getNet] getITerms] {
@@ -340,7 +392,7 @@ proc trim_pads {round} {
     for {set pass 0} {$pass < 6} {incr pass} {
       set sinks [domain_sinks $clock]
       set arrivals [lmap item $sinks {lindex $item 1}]
-      set earliest [tcl::mathfunc::min {*}$arrivals]
+      set earliest [dict get $::round_earliest $clock]
       set latest [tcl::mathfunc::max {*}$arrivals]
       if {$latest <= $clock_insertion_target} break
       set pads [dict create]
