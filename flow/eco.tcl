@@ -70,7 +70,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && $cap_before 
 # extraction.
 set clock_slew_target 0.45
 set clock_repeater_delay 0.3
-set clock_clone_gain 0.3
+set clock_clone_gain 0.2
 set clock_skew_budget 0.55
 set clock_clones 0
 set clock_clone_names {}
