@@ -3,8 +3,8 @@ Matadi-CTU integration notes
 ============================
 
 The figures of these notes are those of release 1.0, the final layout of run r14 (RTL 09298e1), unless they name
-another run. The present RTL (a8b12f3) was last laid out in run r43, which is not signed off and has not been
-released; its sign-off and own-check figures are in the README and the record of runs r38 to r43, and these notes
+another run. The present RTL (a8b12f3) was last laid out in run r46, which is not signed off and has not been
+released; its sign-off and own-check figures are in the README and the record of runs r44 to r46, and these notes
 take them over once a layout of that RTL is released.
 
 Clocks

@@ -1158,7 +1158,11 @@ beside it, which drives the others.
 
 The global route is given met3 and met4 for clock nets from its first run, at the default rule (section Insertion
 and skew). In run r27 the nets above the leaves lay 95% or more on met3 and met4, and the leaf nets 98% on met1 and
-met2.
+met2. Where met3 and met4 are full after the global-route stage's placement repairs, the router lays part of a
+clock net on met1 or met2. Before each detailed route (flow/route.tcl and the ECO stage's incremental routes),
+flow/clock_layers.tcl therefore moves the guides of every clock net between tree cells up, met1 to met3 and met2 to
+met4, tile for tile, with a stack from li1 to met4 at each pin tile; in run r46 the route stage moved 51 nets with
+6,790 um of met1 and met2 guides outside their pin tiles.
 
 Balance
 -------
@@ -1232,12 +1236,18 @@ Insertion and skew
      - as r37
      - as r37
      - routed and extracted 3.726 to 4.175 ns (0.448 ns) and 3.118 to 3.475 ns (0.357 ns)
+   * - r46, run r37's tree with its nets between tree cells routed on met3 and met4, after the ECO stage's
+       splits and repeaters (this flow)
+     - as r37
+     - as r37
+     - routed and extracted 3.560 to 4.089 ns (0.528 ns) and 2.908 to 3.429 ns (0.521 ns)
 
 Run r37's estimate comes from the tree stage's global route. Routed and extracted, its trees meet the skew limit on
-both domains at ss, tt and ff, and miss the insertion limit at ss, clk_sys by 0.674 ns and clk_ro by 0.030 ns. After
-the ECO stage's repair on the routed wire (section Repair on the routed layout), run r43 meets the clk_ro limit and
-the skew limit on both domains, and clk_sys misses insertion by 0.675 ns. The balance pads behind one clk_sys rib and
-the ribs behind one clk_ro hub end over the 0.5 ns slew limit (0.618 and 0.818 ns at ss). In run r31
+both domains at ss, tt and ff, and miss the insertion limit at ss, clk_sys by 0.674 ns and clk_ro by 0.030 ns. Run
+r46 routes the same tree with its nets between tree cells on met3 and met4 and repairs it on the routed wire
+(section Repair on the routed layout): it meets the clk_ro limit and the skew limit on both domains, and clk_sys
+misses insertion by 0.589 ns. Tree slew is met at tt and ff and on clk_ro at ss; 10 clk_sys pins end at 0.504 to
+0.505 ns at ss, on one net that the ECO stage left (section Repair on the routed layout). In run r31
 the ribs ran from a single row in the middle write channel to the read-data registers of the read channels, past
 the rings of rows 1 and 2, and the routed trees missed both limits on both domains, which is why each group of
 leaves has its own row. The spacing rule that would have brought the floor to about 3.0 ns (section
@@ -1251,24 +1261,36 @@ Repair on the routed layout
 ---------------------------
 
 The ECO stage (flow/eco.tcl) takes the trees up again on the extraction of the routed layout, in each of its
-repair rounds:
+repair rounds. A tree net is slow where its slowest input reads more than 0.45 ns at ss; the 0.05 ns under the
+limit is kept for the new routes. The nets are taken from the root down, and a slow net takes the first of these
+that it may:
 
-- A tree net whose slowest input reads more than 0.45 ns at ss gets a ``clkbuf_16`` repeater: half way along its
-  wire on the line to its nearest load where its loads stand closer together than to the driver, or one at the
-  centroid of each half of its loads where they are spread wider. A repeater adds about 0.25 ns, so a net whose
-  sinks lie within 0.3 ns of its domain's latest sink gets one only when every load is a delay cell that can take
-  a faster step of at least that delay, which it then takes. The 0.05 ns under the limit is kept for the new routes.
-- From the second round, the delay cell nearest to each sink later than 3.45 ns takes the next faster cell
-  (``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``, ``clkdlybuf4s15_2``, ``clkbuf_4``), as long as its earliest sink
-  stays no earlier than its domain's earliest sink, so that skew does not grow.
+- A split, where the driver is a clock buffer with three or more loads: a copy of the driver beside it, on the
+  same input, takes the half of the loads on one side of the longer spread, with the diodes nearer to that half.
+  A copy adds no level, so the branch gets earlier. The split is made only where the earliest sink below, counted
+  0.2 ns earlier, stays within 0.55 ns of the domain's latest sink (0.05 ns under the skew limit), and not below a
+  net or a copy split in the same round.
+- A ``clkbuf_16`` repeater: half way along its wire on the line to its nearest load where its loads stand closer
+  together than to the driver, or one at the centroid of each half of its loads where they are spread wider. A
+  repeater adds about 0.25 ns, so a net whose sinks lie within 0.3 ns of its domain's latest sink gets one only
+  when every load is a delay cell that can take a faster step of at least that delay, or when the nearest delay
+  cell above it can take a faster step of at least 0.2 ns with the net's latest sink plus 0.3 ns then no later
+  than the domain's latest; that cell or those loads take the step. The sinks that then get earlier must stay
+  within 0.55 ns of the domain's latest sink, counting at least 0.1 ns for the repeater.
 
-The nets over the slew limit lie in part on met1 and met2, although the global route is given met3 and met4 for
-clock nets: in run r37 the hub net of 1,130 um to two clk_ro ribs had 690 um of met1, and the rib net that carries
-the latest clk_sys sinks 670 um of met2, as their global-route guides already had. The tree stage's estimate of
-such nets is up to 0.2 ns off their routed slew either way. Since the balance pads every branch up to the latest, most
-of these nets lie within 0.3 ns of the latest sink: with a repeater on all 19 such nets of run r37's layout (trial
-r40) the tree slew fell to 0.448 ns, but the latest clk_sys sink moved from 4.174 to 4.411 ns and clk_sys skew
-rose to 0.685 ns, over its limit.
+From the second round, the delay cell nearest to each sink later than 3.45 ns takes the next faster cell
+(``clkdlybuf4s50_2``, ``clkdlybuf4s25_2``, ``clkdlybuf4s15_2``, ``clkbuf_4``), as long as its earliest sink stays no
+earlier than its domain's earliest sink on the round's extraction, taken before the round's edits, so that skew does
+not grow.
+
+With the tree nets on met3 and met4 (section Clock tree), the slow nets are limited by their ``clkbuf_16`` drivers
+rather than by their wire layers, and most of their sinks lie within 0.3 ns of the latest sink, since the balance
+pads every branch up to the latest; a repeater on each of them moved the latest clk_sys sink by 0.24 ns and clk_sys
+skew over its limit (trial r40). In run r46 the ECO stage split 20 nets, put in 2 repeaters, and made one delay cell
+above a repeater faster. Four nets over 0.45 ns were left after its last round. One of them,
+``clk_sys_tree_gated_root_net17869`` (nine loads), holds the 10 clk_sys tree pins that end over the limit, at 0.504 to
+0.505 ns at ss: its first two rounds left it below nets split in the same round, and its third round refused both a
+split and a repeater on the guards above.
 
 Scan
 ====

@@ -377,6 +377,18 @@ constraints, 5% derates and setup uncertainty, clk_sys unless stated, on estimat
      - 0
      - 0 router violations, DRC clean; 0 antenna nets; skew 0.448 and 0.357 ns at ss, clk_ro insertion 3.475 ns
      - not counted
+   * - r44 to r46 clock nets on met3 and met4, split tree nets (r44 trial on run r37's global route, r45 clean
+       checkout stopped before its ECO stage)
+     - a8b12f3
+     - clean checkout, ``make`` with the flow of 2c58284, then ``make signoff`` with run r43's pending list:
+       **SIGNOFF OPEN**, 29 passed (slack and electrical open under their rows)
+     - sign-off: -0.163 setup; recovery met
+     - not read
+     - sign-off: met
+     - 0
+     - 0 router violations, DRC clean; 0 antenna nets; skew 0.528 and 0.521 ns at ss, clk_ro insertion 3.429 ns, tree slew 0.505 ns at
+       10 clk_sys pins at ss
+     - not counted
 
 Three reports read run r10's final layout and sign-off folder without changing them: the hand-off views read back
 through LEF and Liberty (r10_views_readback.rst), the growth of cell area by class (r10_area_account.rst), and the

@@ -7,7 +7,7 @@ macros), histograms them in 80 bins of one eighth cycle, finds the leading time 
 trigger word east 18 cycles after its time slice. On a trigger accept it reads the matching hits back out of the
 rings on the 62.5 MHz link clock. An AHB-Lite slave on the north edge holds the configuration.
 
-![final layout of run r43 (RTL a8b12f3), not signed off: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r43_layout.png)
+![final layout of run r46 (RTL a8b12f3), not signed off: rings in grey, cell areas in green, long met3 and met4 wires in orange and blue](runs/r46_layout.png)
 
 The [specification](doc/spec.rst) gives the design with its floorplan and clocking, the
 [interface specification](doc/interface.rst) every port and register, the [integration notes](doc/integration.rst)
@@ -19,31 +19,28 @@ each finding with the test or run that covers it. The [runs](runs/runs.rst) tabl
 No layout is signed off. A layout counts as signed off when `signoff run signoff/ctu.toml` ends SIGNOFF PASS on it
 and every own script passes, which `make signoff` now requires of its exit status.
 
-The present RTL (commit a8b12f3) was laid out last in run r43 ([record](runs/r38_r43_eco_rounds.rst)): the ECO stage
-of commit ae6454e on run r37's routed layout, whose stage inputs are unchanged, then `make signoff THREADS=8`. The
-ECO stage took 60 min and the own checks and sign-off about 35 min. Sign-off ran with run r37's pending list and
-ends **SIGNOFF FAIL** with 26 checks passed: antenna and DRC fail only because nothing fails under their rows any
-more, and record on the setup slack figure of runs/signoff.csv, which holds run r37's figures. Slack (setup -0.163
-ns on 5 endpoints at ss; recovery, removal and hold met) and electrical (575 slew pins at ss, 5 at tt, no
-capacitance pin) are open under their rows. LVS, routing, clocks and every other check pass. A second run on the
-same layout, `signoff run signoff/ctu.toml -j 8 --record` with the pending list of the present commit (antenna and
-DRC rows dropped, run r43's figures in the slack and electrical rows), ends **SIGNOFF OPEN** with 28 checks passed:
-slack and electrical fail only under their rows, and it wrote run r43's figures to runs/signoff.csv. SIGNOFF OPEN is
-not a sign-off. Of the own scripts, the clock tree check fails on clk_sys
-insertion (4.175 ns) and tree slew, and all others pass. The figures of the table below come from run r43 unless a
-row names another run.
+The present RTL (commit a8b12f3) was laid out last in run r46 ([record](runs/r44_r46_clock_layers.rst)), with the
+flow of commit 2c58284 from a clean checkout into an empty build folder, then `make signoff THREADS=8`. Its route
+lays the clock nets between tree cells on met3 and met4 (flow/clock_layers.tcl), and its ECO stage splits slow tree
+nets between their driver and a copy of it. Sign-off ran with run r43's pending list and ends **SIGNOFF OPEN** with 29 checks passed: slack (setup -0.163 ns
+at ss on 6 endpoints) and electrical (520 slew pins at ss, 3 at tt) are open under their rows, and LVS, DRC,
+antenna, routing, clocks, record and every other check pass. SIGNOFF OPEN is not a sign-off. Of the own scripts, the clock tree check fails at ss on
+clk_sys insertion (4.089 ns) and on tree slew at 10 clk_sys pins (0.504 to 0.505 ns, all on one net), and passes at
+tt and ff; all others pass. The figures of the table below come from run r46 unless a row names another run.
 
-Run r37 ([record](runs/r37_readout_status.rst)), the first layout of a8b12f3, missed recovery in capture by 1.275 ns,
-setup by 0.425 ns, and had one antenna net, one npc.2 spacing, a capacitance pin and 765 slew pins at ss; the ECO
-stage's repairs had not seen the wires of its own reroute. On run r43 recovery is met and antenna, DRC and
-capacitance are clean; setup and slew misses remain, smaller.
+Run r43 ([record](runs/r38_r43_eco_rounds.rst)), the ECO stage of ae6454e on run r37's routed layout, had tree
+slew over 0.5 ns at 31 clk_sys pins (0.618 ns) and 26 clk_ro pins (0.818 ns) at ss and 2 at tt, where run r46 has
+10 clk_sys pins at 0.505 ns at ss and none at tt; run r46 keeps what run r43 met (antenna, DRC, LVS, recovery,
+removal, hold, capacitance, clk_ro insertion, skew) and ends no worse on setup (-0.163 ns), slew pins and clk_sys
+insertion (4.175 to 4.089 ns). Run r37 ([record](runs/r37_readout_status.rst)), the first layout of a8b12f3,
+missed recovery, antenna, DRC and capacitance besides.
 
 Run r27 (commit d016530, RTL fe960be) ends SIGNOFF PASS with 30 checks ([record](runs/r26_r27_closure7.rst)), but its
 own clock tree check fails (clk_sys insertion 5.099 ns, skew 1.454 ns at ss), so it is not signed off either. Its
 RTL also has the readout's idle cycle after each column and the unsynchronized STATUS bits (design review, rows E1
 and E2). Its chain of closure rounds is rebuilt from commit d016530.
 
-| target | limit | measured, run r43 |
+| target | limit | measured, run r46 |
 |---|---|---|
 | throughput (`bench_hits_per_cycle`) | at least 8 | 8.0 |
 | trigger latency, min and max | at most 19, constant | 18 and 18 |
@@ -53,18 +50,18 @@ and E2). Its chain of closure rounds is rebuilt from commit d016530.
 | mutants, control logic | 14 of 20 | 19 of 20 (the survivor cannot be told apart at the ports, review row M2) |
 | coverage, lines and branches | 90% | 99.7% and 99.7% |
 | clock controller pulses, every mode transition | two full pulses, none under 45% | 50% narrowest, 2 pulses per request, on the RTL, the controller netlist and the final netlist |
-| cells | at most 74,000 | 42,895 synthesized; cell area 812,280 um2 |
+| cells | at most 74,000 | 42,895 synthesized; cell area 814,370 um2 |
 | die area | at most 5,990,000 um2 | 5,985,053 um2 (core 2765.1 x 2127.0 um, 1.300, 45.98%) |
 | global route | no overflow | 0 |
-| detailed route, DRC, LVS | clean | clean: DRC passes (run r37: 1 npc.2 spacing), LVS passes and sign-off counts 0 router violations; the ECO stage moves the one cell of run r37's npc.2 spacing (an and2_0 beside an a222oi_1) by a site |
+| detailed route, DRC, LVS | clean | clean: DRC and LVS pass and sign-off counts 0 router violations; the ECO stage moves the one cell of an npc.2 spacing (an and2_0 beside an a222oi_1) by a site |
 | antenna | clean | clean (run r37: 1 net) |
-| setup, hold, removal, recovery in every mode, ss to ff | met | setup -0.163 ns at ss in func and capture on 5 endpoints (`g_slot[0].upper[0]_reg` to `g_slot[1].overrun[0]_reg`); recovery, removal and hold met; met at tt and ff (run r37: setup -0.425 ns, recovery -1.275 ns) |
-| electrical limits | none over | 575 slew pins at ss, 5 at tt, none at ff (worst 0.947 ns); no capacitance pin (run r37: 765, 51, 5 and 1) |
-| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.726 to 4.175 ns, skew 0.448 ns; tt 0.255 ns, ff 0.169 ns; tree slew 0.618 ns at 31 pins (run r37: 4.174 ns) |
-| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 3.118 to 3.475 ns, skew 0.357 ns; tt 0.189 ns, ff 0.127 ns; tree slew 0.818 ns at 26 pins at ss, 0.566 ns at 2 at tt (run r37: 3.530 ns, 34 pins) |
-| sign-off `clocks` | pass | pass; scan_clk port skew in shift at ss 0.470 ns |
-| scan_en and test_mode (own check, pins free) | 12 ns in shift; scan_en fall before the first capture pulse | met at ss, tt and ff; least setup 0.000 ns (scan_en to the controller latches at ss, with time borrowed), least hold +0.150 ns (scan_en at ff); scan_en reaches every scan enable within 6.77 ns of the 26.36 ns capture bound |
-| power on the workload, static IR drop | reported; 3% | 120.9 mW; 0.23% |
+| setup, hold, removal, recovery in every mode, ss to ff | met | setup -0.163 ns at ss in func and capture on 6 endpoints, 0.440 ns in all (`g_slot[0].upper[0]_reg` to `g_slot[1].overrun[0]_reg`); recovery, removal and hold met; met at tt and ff (run r43: setup -0.163 ns on 5 endpoints; run r37: setup -0.425 ns, recovery -1.275 ns) |
+| electrical limits | none over | 520 slew pins at ss, 3 at tt, none at ff (worst 0.903 ns at `wire14990/A`); no capacitance pin (run r43: 575, 5 and 0 slew pins, no capacitance pin; run r37: 765, 51, 5 and 1) |
+| clk_sys insertion and skew at ss | 3.5 ns, 0.6 ns | 3.560 to 4.089 ns, skew 0.528 ns; tt 0.344 ns, ff 0.234 ns; tree slew 0.505 ns at 10 pins at ss, met at tt and ff (run r43: 4.175 ns, skew 0.448 ns, 0.618 ns at 31 pins) |
+| clk_ro insertion and skew at ss | 3.5 ns, 0.6 ns | 2.908 to 3.429 ns, skew 0.521 ns; tt 0.301 ns, ff 0.204 ns; tree slew met at every corner, 0.483 ns at ss (run r43: 3.475 ns, skew 0.357 ns, 0.818 ns at 26 pins at ss and 0.566 ns at 2 at tt) |
+| sign-off `clocks` | pass | pass; scan_clk port skew in shift at ss 0.470 ns on run r43 (not read on run r46) |
+| scan_en and test_mode (own check, pins free) | 12 ns in shift; scan_en fall before the first capture pulse | met at ss, tt and ff; run r43's figures: least setup 0.000 ns (scan_en to the controller latches at ss, with time borrowed), least hold +0.150 ns (scan_en at ff); scan_en reaches every scan enable within 6.77 ns of the 26.36 ns capture bound |
+| power on the workload, static IR drop | reported; 3% | 122.0 mW; 0.23% |
 | hand-off views read back | model within 50 ps of flat | pass at ss, tt and ff (855 port slacks) |
 | scan shift, four-state reset, floorplan, pin table | pass | pass |
 
@@ -74,21 +71,23 @@ self-checking testbench with twelve runs, mutants, coverage and the pulse simula
 constraints for func, shift and capture under the locked limits, the fixed outline, the floorplan with the
 read-data registers beside the rings, a global route without overflow, clock skew within 0.6 ns on both domains at
 every corner, clk_ro insertion within 3.5 ns, the ECO stage with its repair rounds on their own extraction,
-antenna rounds and npc joints (clean antenna, recovery and capacitance on run r43), the hand-off views with their
+antenna rounds and npc joints (clean antenna, recovery and capacitance on runs r43 and r46), clock nets between
+tree cells on met3 and met4 and the ECO stage's split tree nets (tree slew met on clk_ro at every corner and on
+clk_sys at tt and ff on run r46), the hand-off views with their
 readback check, the committed pin table (checked in CI), the test pin check, the area account, the latency tables
 and release 1.0.
 
-Open, each with its figure and cause in the [run r43 record](runs/r38_r43_eco_rounds.rst) and a row in
+Open, each with its figure and cause in the [run r46 record](runs/r44_r46_clock_layers.rst) and a row in
 [signoff/pending](signoff/pending): `ctu:slack` and `ctu:electrical` for sign-off, `clock_insertion` and
 `clock_tree_slew` for the own clock tree check.
 
-- Sign-off slack (setup -0.163 ns at ss on 5 endpoints of the stall queue) and electrical (575 slew pins at ss, 5 at
-  tt) on run r43. The ECO stage's repairs time each new net without wire until the next round's extraction, and
-  its three rounds leave these.
-- Clock trees (own check): clk_sys insertion 4.175 ns at ss (floor 3.54 ns in the specification), 1 ps over run
-  r37's 4.174 ns; tree slew over 0.5 ns at ss at the 31 clk_sys balance pads behind one rib and at 26 clk_ro pins
-  behind one hub, and at 2 clk_ro pins at tt. These nets lie in part on met1 and met2, and a repeater on them moves
-  the latest sinks (trial r40: clk_sys 4.411 ns and skew 0.685 ns), so the ECO stage leaves them.
+- Sign-off slack (setup -0.163 ns at ss on 6 endpoints of the stall queue) and electrical (520 slew pins at ss, 3 at tt) on run
+  r46. The ECO stage's repairs time each new net without wire until the next round's extraction, and its three
+  rounds leave these.
+- Clock trees (own check): clk_sys insertion 4.089 ns at ss (floor 3.54 ns in the specification); tree slew over
+  0.5 ns at ss at 10 clk_sys pins, 0.504 to 0.505 ns, the loads and driver of `clk_sys_tree_gated_root_net17869`,
+  which the ECO stage's first two rounds left below nets split in the same round and whose third round refused a
+  split and a repeater on their guards (the sinks below lie too early for a split and too late for a repeater).
 - No release of the present RTL: release 1.0 is run r14's layout of an earlier RTL.
 
 ## Release 1.0
@@ -100,7 +99,7 @@ database as the stage's last edit, and the hand-off views, the own checks, the s
 the pending list). The release run ends **SIGNOFF FAIL** with 28 checks passed, among them the comparison with the
 recorded figures, and antenna, slack and electrical failed, since the release bars allow no open item. Release 1.0
 is therefore a hand-off of a layout that is not signed off. Its figures are in its record and in the integration
-notes; runs/signoff.csv now holds run r37's, and no layout of the present RTL has been released.
+notes; runs/signoff.csv now holds run r43's, and no layout of the present RTL has been released.
 
 ## RTL freeze
 
