@@ -20,7 +20,8 @@ No layout is signed off. A layout counts as signed off when `signoff run signoff
 and every own script passes, which `make signoff` now requires of its exit status.
 
 The present RTL (commit a8b12f3) was laid out last in run r46 ([record](runs/r44_r46_clock_layers.rst)), with the
-flow of commit 2c58284 from a clean checkout into an empty build folder, then `make signoff THREADS=8`. Its route
+flow of commit 2c58284 from a clean checkout into an empty build folder (the stages up to the GDS built at 236fd1b,
+whose inputs to them are the same), then `make signoff THREADS=8`. Its route
 lays the clock nets between tree cells on met3 and met4 (flow/clock_layers.tcl), and its ECO stage splits slow tree
 nets between their driver and a copy of it. Sign-off ran with run r43's pending list and ends **SIGNOFF OPEN** with 29 checks passed: slack (setup -0.163 ns
 at ss on 6 endpoints) and electrical (520 slew pins at ss, 3 at tt) are open under their rows, and LVS, DRC,
